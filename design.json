@@ -7,6 +7,7 @@
     "rtl/common/mpa_sram_256x128.sv",
     "rtl/common/mpa_sram_256x64.sv",
     "rtl/common/mpa_reset_bridge.sv",
+    "rtl/common/mpa_reset_copy.sv",
     "rtl/partition/*.sv",
     "rtl/top/*.sv"
   ],

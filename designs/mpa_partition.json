@@ -37,6 +37,7 @@
       "rtl/common/mpa_sram_256x128.sv",
       "rtl/common/mpa_sram_256x64.sv",
       "rtl/common/mpa_reset_bridge.sv",
+      "rtl/common/mpa_reset_copy.sv",
       "rtl/top/*.sv",
       "tb/*.sv"
     ],

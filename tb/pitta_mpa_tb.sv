@@ -771,18 +771,26 @@ module pitta_mpa_tb;
   end
 
   // Apply both resets at the start
+  //
+  // Reset pins change on a falling edge, so that the design and the
+  // checkers, which sample on rising edges, see the same value in every
+  // cycle whatever order the simulator runs them in.
   task automatic initial_reset();
     fork
       begin
         repeat (2) @(posedge core_clk);
+        @(negedge core_clk);
         core_rst_n <= 1'b0;
         repeat (8) @(posedge core_clk);
+        @(negedge core_clk);
         core_rst_n <= 1'b1;
       end
       begin
         repeat (2) @(posedge fab_clk);
+        @(negedge fab_clk);
         fab_rst_n <= 1'b0;
         repeat (8) @(posedge fab_clk);
+        @(negedge fab_clk);
         fab_rst_n <= 1'b1;
       end
     join
@@ -816,8 +824,10 @@ module pitta_mpa_tb;
     load_links(second_case_dir, second_counts, 1'b0, 1'b1);
     u_command.load_at_reset(second_case_dir, second_counts[0]);
     boundary_table = 1;
+    @(negedge core_clk);
     core_rst_n <= 1'b0;
     repeat (6) @(posedge core_clk);
+    @(negedge core_clk);
     core_rst_n <= 1'b1;
     $display("cycle %0d: core reset released", cycle);
   endtask
@@ -827,8 +837,10 @@ module pitta_mpa_tb;
     wait_mid_traffic(30, counts);
     @(posedge fab_clk);
     $display("cycle %0d: fabric reset after %0d pass-through beats", cycle, passthrough_checked);
+    @(negedge fab_clk);
     fab_rst_n <= 1'b0;
     repeat (5) @(posedge fab_clk);
+    @(negedge fab_clk);
     fab_rst_n <= 1'b1;
     $display("cycle %0d: fabric reset released", cycle);
   endtask

@@ -1,15 +1,20 @@
 // Reset bridge
 
-module mpa_reset_bridge (
+module mpa_reset_bridge #(
+  parameter int COPIES = 1
+) (
   input  logic clk,
   input  logic reset_pin_n,
   output logic reset_n,
-  output logic port_open
+  output logic port_open,
+  output logic [COPIES-1:0] copy_reset_n,
+  output logic [COPIES-1:0] copy_port_open
 );
 
   logic stage1;
   logic stage2;
   logic stage3;
+  logic open_next;
 
   // Delay the pin through three stages
   always_ff @(posedge clk) begin
@@ -19,10 +24,25 @@ module mpa_reset_bridge (
   end
 
   // Close the ports at once and open them three edges after release
+  assign open_next = reset_pin_n & stage1 & stage2 & stage3;
+
   always_ff @(posedge clk) begin
-    port_open <= reset_pin_n & stage1 & stage2 & stage3;
+    port_open <= open_next;
   end
 
   assign reset_n = stage2;
+
+  // Copies of stage 2 and of the port-open register for far loads. Each
+  // copy has the same input as its original, so it holds the same value in
+  // every cycle.
+  for (genvar i = 0; i < COPIES; i++) begin : g_copy
+    mpa_reset_copy u_copy (
+      .clk          (clk),
+      .reset_next_n (stage1),
+      .open_next    (open_next),
+      .reset_n      (copy_reset_n[i]),
+      .port_open    (copy_port_open[i])
+    );
+  end
 
 endmodule

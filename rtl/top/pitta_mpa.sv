@@ -107,8 +107,10 @@ module pitta_mpa
   logic core_reset_n;
   logic core_port_open;
   logic core_reset;
-  logic fab_reset_n;
-  logic fab_port_open;
+  logic [PARTITIONS-1:0] core_copy_reset_n;
+  logic [PARTITIONS-1:0] core_copy_port_open;
+  logic [PARTITIONS-1:0] fab_copy_reset_n;
+  logic [PARTITIONS-1:0] fab_copy_port_open;
 
   // Command decoder
   logic                   replay_valid;
@@ -187,18 +189,26 @@ module pitta_mpa
   logic [PARTITIONS-1:0][PARTITION_SCAN_CHAINS-1:0] partition_scan_out;
 
   // Bridge each reset pin
-  mpa_reset_bridge u_core_reset_bridge (
-    .clk         (core_clk),
-    .reset_pin_n (core_rst_n),
-    .reset_n     (core_reset_n),
-    .port_open   (core_port_open)
+  mpa_reset_bridge #(
+    .COPIES (PARTITIONS)
+  ) u_core_reset_bridge (
+    .clk            (core_clk),
+    .reset_pin_n    (core_rst_n),
+    .reset_n        (core_reset_n),
+    .port_open      (core_port_open),
+    .copy_reset_n   (core_copy_reset_n),
+    .copy_port_open (core_copy_port_open)
   );
 
-  mpa_reset_bridge u_fab_reset_bridge (
-    .clk         (fab_clk),
-    .reset_pin_n (fab_rst_n),
-    .reset_n     (fab_reset_n),
-    .port_open   (fab_port_open)
+  mpa_reset_bridge #(
+    .COPIES (PARTITIONS)
+  ) u_fab_reset_bridge (
+    .clk            (fab_clk),
+    .reset_pin_n    (fab_rst_n),
+    .reset_n        (),
+    .port_open      (),
+    .copy_reset_n   (fab_copy_reset_n),
+    .copy_port_open (fab_copy_port_open)
   );
 
   assign core_reset = !core_reset_n;
@@ -374,9 +384,9 @@ module pitta_mpa
   // Partition 0
   mpa_partition u_partition0 (
     .core_clk       (core_clk),
-    .core_rst_n     (core_reset_n),
+    .core_rst_n     (core_copy_reset_n[0]),
     .fab_clk        (fab_clk),
-    .fab_rst_n      (fab_reset_n),
+    .fab_rst_n      (fab_copy_reset_n[0]),
     .fill_valid     (fill_valid[0]),
     .fill_ready     (fill_ready[0]),
     .fill_data      (fill_data[0]),
@@ -407,9 +417,9 @@ module pitta_mpa
   // Partition 1
   mpa_partition u_partition1 (
     .core_clk       (core_clk),
-    .core_rst_n     (core_reset_n),
+    .core_rst_n     (core_copy_reset_n[1]),
     .fab_clk        (fab_clk),
-    .fab_rst_n      (fab_reset_n),
+    .fab_rst_n      (fab_copy_reset_n[1]),
     .fill_valid     (fill_valid[1]),
     .fill_ready     (fill_ready[1]),
     .fill_data      (fill_data[1]),
@@ -440,9 +450,9 @@ module pitta_mpa
   // Partition 2
   mpa_partition u_partition2 (
     .core_clk       (core_clk),
-    .core_rst_n     (core_reset_n),
+    .core_rst_n     (core_copy_reset_n[2]),
     .fab_clk        (fab_clk),
-    .fab_rst_n      (fab_reset_n),
+    .fab_rst_n      (fab_copy_reset_n[2]),
     .fill_valid     (fill_valid[2]),
     .fill_ready     (fill_ready[2]),
     .fill_data      (fill_data[2]),
@@ -473,9 +483,9 @@ module pitta_mpa
   // Partition 3
   mpa_partition u_partition3 (
     .core_clk       (core_clk),
-    .core_rst_n     (core_reset_n),
+    .core_rst_n     (core_copy_reset_n[3]),
     .fab_clk        (fab_clk),
-    .fab_rst_n      (fab_reset_n),
+    .fab_rst_n      (fab_copy_reset_n[3]),
     .fill_valid     (fill_valid[3]),
     .fill_ready     (fill_ready[3]),
     .fill_data      (fill_data[3]),
@@ -503,18 +513,19 @@ module pitta_mpa
     .scan_out       (partition_scan_out[3])
   );
 
-  // Close the output links while the core domain is in reset
-  assign ras0_valid = ras_valid[0] & {2{core_port_open}};
-  assign ras1_valid = ras_valid[1] & {2{core_port_open}};
-  assign ras2_valid = ras_valid[2] & {2{core_port_open}};
-  assign ras3_valid = ras_valid[3] & {2{core_port_open}};
-  assign vtx0_valid = vtx_valid[0] & core_port_open;
-  assign vtx1_valid = vtx_valid[1] & core_port_open;
-  assign vtx2_valid = vtx_valid[2] & core_port_open;
-  assign vtx3_valid = vtx_valid[3] & core_port_open;
+  // Close the output links while the core domain is in reset. Each
+  // partition's ports and reset pin take the bridge copy placed next to it.
+  assign ras0_valid = ras_valid[0] & {2{core_copy_port_open[0]}};
+  assign ras1_valid = ras_valid[1] & {2{core_copy_port_open[1]}};
+  assign ras2_valid = ras_valid[2] & {2{core_copy_port_open[2]}};
+  assign ras3_valid = ras_valid[3] & {2{core_copy_port_open[3]}};
+  assign vtx0_valid = vtx_valid[0] & core_copy_port_open[0];
+  assign vtx1_valid = vtx_valid[1] & core_copy_port_open[1];
+  assign vtx2_valid = vtx_valid[2] & core_copy_port_open[2];
+  assign vtx3_valid = vtx_valid[3] & core_copy_port_open[3];
 
   // Close the pass-through bus while the fabric domain is in reset
-  assign fab_out = fab_chain[PARTITIONS-1] & {FAB_BITS{fab_port_open}};
+  assign fab_out = fab_chain[PARTITIONS-1] & {FAB_BITS{fab_copy_port_open[PARTITIONS-1]}};
 
   // Tie the scan outputs until scan insertion
   assign scan_out = '0;

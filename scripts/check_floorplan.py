@@ -336,40 +336,67 @@ figure("scan enables", f"{len(enable)} not on scan_en", not enable, "every SDFH"
 # Scan chains
 #
 # A chain runs from scan_in[k] through SI and QN pins, buffers and inverters
-# to scan_out[k]. Chains that are not stitched yet are listed, not failed.
+# to scan_out[k]. A flop's QN also feeds its functional loads, so the chain
+# follows the one scan input or scan output that the net reaches through
+# buffers and inverters. Chains that are not stitched yet are listed, not
+# failed.
 chain_length = int(settings["SCAN_CHAIN_LENGTH"])
 figure("SCAN_CHAIN_LENGTH", chain_length, chain_length <= targets["chain_length"], f"at most {targets['chain_length']}")
+
+
+def chain_steps(net):
+    """Scan inputs and scan output ports that a net reaches through buffers and inverters."""
+    found, stack, seen = [], [net], set()
+    while stack:
+        net = stack.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        found += [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            if iterm.getMTerm().getName() == "SI":
+                found.append(iterm)
+            elif re.match(r"(BUF|INV|HB)", iterm.getInst().getMaster().getName()):
+                stack += [out.getNet() for out in iterm.getInst().getITerms() if out.isOutputSignal() and out.getNet()]
+    return found
+
+
 open_inputs = sum(1 for inst in scan if inst.findITerm("SI").getNet() is None)
 stitched, unstitched, broken = 0, [], []
 for bterm in block.getBTerms():
     if not bterm.getName().startswith("scan_in"):
         continue
     net, length, clocks = bterm.getNet(), 0, set()
-    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
-    if not loads:
+    if net is None or not chain_steps(net):
         unstitched.append(bterm.getName())
         continue
+    end = None
     while net is not None and length <= 10 * targets["chain_length"]:
-        ends = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
-        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-        if ends and not loads:
-            break
-        if len(loads) != 1:
+        steps = chain_steps(net)
+        if len(steps) != 1:
             broken.append(f"{bterm.getName()} forks or ends at net {net.getName()}")
             break
-        inst = loads[0].getInst()
-        if loads[0].getMTerm().getName() == "SI":
-            length += 1
-            clocks.add(source_port(inst.findITerm("CLK").getNet(), ("A", "CLK")))
-            net = inst.findITerm("QN").getNet()
-        else:
-            net = next((iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal()), None)
+        if isinstance(steps[0], odb.dbBTerm):
+            end = steps[0].getName()
+            break
+        inst = steps[0].getInst()
+        length += 1
+        clocks.add(source_port(inst.findITerm("CLK").getNet(), ("A", "CLK")))
+        net = inst.findITerm("QN").getNet()
     stitched += 1
-    if length > targets["chain_length"] or len(clocks) != 1:
+    if end != bterm.getName().replace("scan_in", "scan_out"):
+        broken.append(f"{bterm.getName()} ends at {end}")
+    elif length > targets["chain_length"] or len(clocks) != 1:
         broken.append(f"{bterm.getName()}: {length} flops on {', '.join(sorted(map(str, clocks)))}")
+    else:
+        print(f"     {bterm.getName()}: {length} flops on {clocks.pop()}")
 print(f"     chains not stitched yet: {', '.join(unstitched) or 'none'}; {open_inputs} scan inputs open")
 figure("scan chains", f"{stitched} stitched, {len(broken)} broken", not broken and (stitched == 0 or open_inputs == 0),
        f"at most {targets['chain_length']} flops, one clock each")
+for problem in broken[:12]:
+    print(f"     {problem}")
 
 # Verdict
 if failures:

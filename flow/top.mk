@@ -1,14 +1,14 @@
 # Top level flow
 #
 # Included by the root Makefile, whose stage helpers it uses. The top reads
-# the partition's abstract views from VIEWS_BUILD.
+# the partition's abstract views from TOP_VIEWS_BUILD.
 
 TOP_CONFIG ?= flow/pitta_mpa/config.mk
 TOP_BUILD ?= build/pitta_mpa
-VIEWS_BUILD ?= build/views
+TOP_VIEWS_BUILD ?= build/views
 TOP_SDC = constraints/pitta_mpa.func.sdc constraints/pitta_mpa.shift.sdc
 TOP_COMMON = flow/scripts/common.tcl flow/scripts/top_setup.tcl $(TOP_CONFIG)
-TOP_VIEWS = $(VIEWS_BUILD)/mpa_partition.lef $(VIEWS_BUILD)/mpa_partition_slow.lib $(VIEWS_BUILD)/mpa_partition_fast.lib
+TOP_VIEWS = $(addprefix $(TOP_VIEWS_BUILD)/,mpa_partition.lef mpa_partition_slow.lib mpa_partition_fast.lib)
 
 TOP_SOURCES = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) PROJECT_ROOT=$(PROJECT_ROOT) \
@@ -38,7 +38,7 @@ $(TOP_BUILD)/floorplan.key: $(TOP_BUILD)/1_synth.v FORCE
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.key
 	@echo "floorplan pitta_mpa: log in $(TOP_BUILD)/orfs/logs"
 	$(call openroad_stage,$(TOP_CONFIG),$(TOP_BUILD),flow/scripts/top_floorplan.tcl,2_floorplan) \
-		PARTITION_VIEWS=$(abspath $(VIEWS_BUILD))
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD))
 
 # Power grid
 $(TOP_BUILD)/pdn.key: $(TOP_BUILD)/2_floorplan.odb FORCE
@@ -47,7 +47,7 @@ $(TOP_BUILD)/pdn.key: $(TOP_BUILD)/2_floorplan.odb FORCE
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/pdn.key
 	@echo "power grid pitta_mpa: log in $(TOP_BUILD)/orfs/logs"
 	$(call openroad_stage,$(TOP_CONFIG),$(TOP_BUILD),flow/scripts/top_pdn.tcl,3_pdn) \
-		PARTITION_VIEWS=$(abspath $(VIEWS_BUILD))
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD))
 
 # Placement: scan flops, spares, placement, stitching and repair
 $(TOP_BUILD)/place.key: $(TOP_BUILD)/3_pdn.odb FORCE
@@ -56,7 +56,7 @@ $(TOP_BUILD)/place.key: $(TOP_BUILD)/3_pdn.odb FORCE
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/place.key
 	@echo "placement pitta_mpa: log in $(TOP_BUILD)/orfs/logs"
 	$(call openroad_stage,$(TOP_CONFIG),$(TOP_BUILD),flow/scripts/top_place.tcl,4_place) \
-		PARTITION_VIEWS=$(abspath $(VIEWS_BUILD))
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD))
 
 synth-top: $(TOP_BUILD)/1_synth.v
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
@@ -67,14 +67,15 @@ place-top: $(TOP_BUILD)/4_place.odb
 #
 # The root Makefile writes the partition's views from its routed database
 # into build/views (make abstract-partition). Until the partition is routed,
-# these early views from its placed database let the top start: give the
-# top stages VIEWS_BUILD=$(EARLY_VIEWS_BUILD). The placed database is taken
+# these early views from its placed and stitched database let the top start,
+# with arcs to every scan output: give the top stages
+# TOP_VIEWS_BUILD=$(EARLY_VIEWS_BUILD). The placed database is taken
 # as it stands, and not rebuilt from here. Each corner is written in a
 # session of its own, since with several corners loaded every view gets the
 # slow corner's clock-to-output.
 EARLY_VIEWS_BUILD ?= $(TOP_BUILD)/placed_views
 EARLY_VIEWS = $(addprefix $(EARLY_VIEWS_BUILD)/,mpa_partition.lef mpa_partition_slow.lib mpa_partition_fast.lib mpa_partition_typical.lib)
-EARLY_SOURCE ?= $(PARTITION_BUILD)/4_place.odb
+EARLY_SOURCE ?= $(PARTITION_BUILD)/5_scan.odb
 
 .PHONY: abstract-partition-placed
 

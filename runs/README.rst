@@ -107,5 +107,32 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 0
      - not routed
      - 4,231
+   * - `012 <012-top-first-synthesis.rst>`_
+     - top
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - 3,941
+   * - `013 <013-top-floorplan-grid.rst>`_
+     - top
+     - power grid
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - 4,227
+   * - `014 <014-top-placement-reset-copies.rst>`_
+     - top
+     - detailed placement
+     - +5.7 / +118.4
+     - 0
+     - not timed
+     - 0.099
+     - not routed
+     - 5,609
 
-Overflow is global placement's final overflow up to run 007, and global routing's from run 010. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.
+Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

@@ -78,9 +78,14 @@ estimate_parasitics -placement
 # and its tree must be built. Timing is then repaired in functional mode.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+detailed_placement
+
+# Repair the slews that legalization stretched, and place the new buffers
+estimate_parasitics -placement
+repair_design
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} result]} {

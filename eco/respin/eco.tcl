@@ -11,6 +11,7 @@ puts "read $base_database at corners $::env(CORNERS)"
 read_built_constraints
 set_wires
 set block [ord::get_db_block]
+file mkdir [level_path reports]
 
 # Name of a pin as the reports print it
 proc pin_name {iterm} {
@@ -769,6 +770,12 @@ puts "route: $violations violations after detailed routing"
 if {$violations} {
   stage_fail "$violations routing violations, see [level_path reports/respin_eco.drc.rpt]"
 }
+set antenna_violations [check_antennas -report_file [level_path reports/respin_eco.antennas.txt]]
+puts "route: $antenna_violations antenna violations"
+
+# Check the cells and fill
+#
+# The fill stays as the base placed it, since no cell moves.
 check_placement_unchanged "after routing"
 if {[catch {check_placement -verbose} result]} {
   stage_fail "check_placement: $result"
@@ -810,8 +817,10 @@ puts "wrote [level_path final.spef]"
 
 # Report the changed paths
 #
-# The worst path through each changed net is reported at each corner.
+# The worst path through each changed net is reported at each corner, and
+# a negative slack on any of them fails the ECO.
 report_corner_slack respin
+set failing_paths 0
 foreach {label net} [list "replay-all capture" $replay_bit "replay-all OR" $new_descriptor \
     "keep-all input" $keep_all_data "credit threshold" $compare_output] {
   foreach corner $::env(CORNERS) {
@@ -824,7 +833,16 @@ foreach {label net} [list "replay-all capture" $replay_bit "replay-all OR" $new_
       lappend slacks [get_property $path slack]
     }
     puts [format "slack %-18s %-5s setup %7.1f ps, hold %7.1f ps (net %s)" $label $corner {*}$slacks [$net getName]]
+    if {[tcl::mathfunc::min {*}$slacks] < 0} {
+      incr failing_paths
+    }
   }
 }
 check_electrical respin
+if {$failing_paths} {
+  stage_fail "$failing_paths changed paths miss setup or hold"
+}
+if {$antenna_violations} {
+  stage_fail "$antenna_violations antenna violations, see [level_path reports/respin_eco.antennas.txt]"
+}
 stage_end

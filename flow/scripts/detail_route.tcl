@@ -1,4 +1,4 @@
-# Partition detailed route and fill
+# Partition detailed route
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
@@ -21,18 +21,6 @@ puts "route: $violations violations after detailed routing"
 
 # Check antennas
 check_antennas -report_file [level_path reports/route.antennas.txt]
-
-# Fill the rows
-#
-# The fill has no decap, since decap cells placed after routing can break
-# spacing to the routed wires.
-set flavour $::env(PRIMARY_VT_TAG)
-filler_placement [lmap cell $::env(ROUTED_FILL_CELLS) {format %s_ASAP7_75t_%s $cell $flavour}]
-if {[catch {check_placement -verbose} result]} {
-  stage_fail "check_placement after fill: $result"
-}
-global_connect
-check_supplies 0
 
 write_stage 8_route.odb
 stage_end

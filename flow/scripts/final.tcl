@@ -7,7 +7,26 @@ stage_start final
 read_corner_stage 8_route.odb
 read_built_constraints
 set_wires
+
+# Fill the rows
+#
+# The detailed placer fills each threshold voltage's rows with fillers of its
+# own implant, so every flavour in use needs its fillers. The fill has no
+# decap, since decap cells placed after routing can break spacing to the
+# routed wires.
+set fillers {}
+foreach vt $::env(ASAP7_USE_VT) {
+  set tag [string map {LVT L RVT R SLVT SL} $vt]
+  foreach cell $::env(ROUTED_FILL_CELLS) {
+    lappend fillers ${cell}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fillers
+if {[catch {check_placement -verbose} result]} {
+  stage_fail "check_placement after fill: $result"
+}
 global_connect
+check_supplies 0
 
 # Write the database, DEF and netlist
 #

@@ -199,10 +199,10 @@ signoff_only = signoff run signoff/$(1).toml --only $(2) -j $(SIGNOFF_CORES) --o
 
 .PHONY: function-partition function-top early-partition early-top
 function-partition:
-	$(call signoff_only,mpa_partition,lock$(comma)design$(comma)bench$(comma)mutants,function_partition)
+	$(call signoff_only,mpa_partition,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function_partition)
 
 function-top:
-	$(call signoff_only,pitta_mpa,lock$(comma)design$(comma)bench$(comma)mutants,function_top)
+	$(call signoff_only,pitta_mpa,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function_top)
 
 early-partition: $(PARTITION_BUILD)/4_place.odb
 	signoff run signoff/mpa_partition.toml --early $(PARTITION_BUILD)/4_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early_partition
@@ -241,6 +241,34 @@ flat-timing: build/pitta_mpa/final.v $(PARTITION_BUILD)/final.odb
 	  done; \
 	done
 
+# Full sign-off
+#
+# make signoff rebuilds both levels to GDS from the committed files, runs
+# every check of the signoff command at both levels, and the project's own
+# scripts. Each step runs even when an earlier one fails, and the run fails
+# if any did. It takes hours and runs outside CI.
+SIGNOFF_STEPS = signoff-partition signoff-top check-scan-partition clock-report-partition \
+	scan-shift-partition scan-shift-top flat-timing fourstate
+
+.PHONY: signoff signoff-partition signoff-top
+signoff-partition: $(PARTITION_BUILD)/final.odb
+	signoff run signoff/mpa_partition.toml -j $(SIGNOFF_CORES) --out build/signoff/partition
+
+signoff-top: build/pitta_mpa/final.odb
+	signoff run signoff/pitta_mpa.toml -j $(SIGNOFF_CORES) --out build/signoff/top
+
+signoff:
+	$(MAKE) final-partition
+	$(MAKE) abstract-partition
+	$(MAKE) final-top
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
 # Tests
 # make test needs only the sources. make ci adds the partition's flow
 # through placement, the early sign-off runs and the floorplan check.
@@ -276,3 +304,6 @@ $(PARTITION_VIEWS_FILES) &: $(VIEWS_BUILD)/views.key
 
 .PHONY: abstract-partition
 abstract-partition: $(PARTITION_VIEWS_FILES)
+
+# Respin ECO of the partition
+-include eco/respin/respin.mk

@@ -51,7 +51,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/pdn.key
 
 # Placement: scan flops, spares, placement, stitching and repair
 $(TOP_BUILD)/place.key: $(TOP_BUILD)/3_pdn.odb FORCE
-	@$(call content_key,,$(TOP_BUILD)/3_pdn.odb flow/scripts/top_place.tcl flow/scripts/scan.tcl flow/scripts/spares.tcl $(TOP_COMMON) $(TOP_SDC))
+	@$(call content_key,,$(TOP_BUILD)/3_pdn.odb flow/scripts/top_place.tcl flow/scripts/backend.tcl flow/scripts/scan.tcl flow/scripts/spares.tcl flow/scripts/top_scan.tcl flow/scripts/top_spares.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/place.key
 	@echo "placement pitta_mpa: log in $(TOP_BUILD)/orfs/logs"
@@ -63,6 +63,61 @@ floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 pdn-top: $(TOP_BUILD)/3_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
 
+# Stages after placement
+#
+# Clock tree, global and detailed routing, and the final database, GDS,
+# netlist and parasitics. The scan chains are stitched in placement. Their
+# settings file includes the placement settings and adds its own.
+TOP_BACKEND ?= flow/pitta_mpa/backend.mk
+TOP_BACKEND_COMMON = flow/scripts/common.tcl flow/scripts/backend.tcl flow/scripts/top_setup.tcl \
+	$(TOP_CONFIG) $(TOP_BACKEND)
+
+.PHONY: cts-top global-route-top route-top final-top
+
+$(TOP_BUILD)/cts.key: $(TOP_BUILD)/4_place.odb FORCE
+	@$(call content_key,,$(TOP_BUILD)/4_place.odb flow/scripts/top_cts.tcl flow/scripts/top_clock.tcl scripts/clock_report.tcl \
+		$(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/cts.key
+	@echo "clock tree pitta_mpa: log in $(TOP_BUILD)/orfs/logs"
+	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_cts.tcl,6_cts) \
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD))
+
+$(TOP_BUILD)/global_route.key: $(TOP_BUILD)/6_cts.odb FORCE
+	@$(call content_key,,$(TOP_BUILD)/6_cts.odb flow/scripts/top_global_route.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
+
+$(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/global_route.key
+	@echo "global route pitta_mpa: log in $(TOP_BUILD)/orfs/logs"
+	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_global_route.tcl,7_global_route) \
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD))
+
+$(TOP_BUILD)/route.key: $(TOP_BUILD)/7_global_route.odb FORCE
+	@$(call content_key,,$(TOP_BUILD)/7_global_route.odb flow/scripts/top_route.tcl $(TOP_BACKEND_COMMON) $(TOP_VIEWS))
+
+$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/route.key
+	@echo "detailed route pitta_mpa: log in $(TOP_BUILD)/orfs/logs"
+	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_route.tcl,8_route) \
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD))
+
+# The final stage merges the partition's own layout into the GDS.
+TOP_PARTITION_GDS ?= $(PARTITION_BUILD)/final.gds
+
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/8_route.odb FORCE
+	@$(call content_key,,$(TOP_BUILD)/8_route.odb $(TOP_PARTITION_GDS) flow/scripts/top_final.tcl flow/scripts/top_clock.tcl \
+		scripts/clock_report.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.key
+	@echo "final pitta_mpa: log in $(TOP_BUILD)/orfs/logs"
+	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_final.tcl,9_final) \
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS))
+
+$(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+
+cts-top: $(TOP_BUILD)/6_cts.odb
+global-route-top: $(TOP_BUILD)/7_global_route.odb
+route-top: $(TOP_BUILD)/8_route.odb
+final-top: $(TOP_BUILD)/final.odb
+
 # Partition views from its placed database
 #
 # The root Makefile writes the partition's views from its routed database
@@ -73,6 +128,12 @@ place-top: $(TOP_BUILD)/4_place.odb
 # as it stands, and not rebuilt from here. Each corner is written in a
 # session of its own, since with several corners loaded every view gets the
 # slow corner's clock-to-output.
+#
+# Views from the stitched placement have no clock tree, and their clock
+# pin carries every register's pin capacitance. The top's clock tree needs
+# views from a database with the partition's tree, for example
+# EARLY_SOURCE=$(PARTITION_BUILD)/7_global_route.odb
+# EARLY_VIEWS_BUILD=$(TOP_BUILD)/tree_views.
 EARLY_VIEWS_BUILD ?= $(TOP_BUILD)/placed_views
 EARLY_VIEWS = $(addprefix $(EARLY_VIEWS_BUILD)/,mpa_partition.lef mpa_partition_slow.lib mpa_partition_fast.lib mpa_partition_typical.lib)
 EARLY_SOURCE ?= $(PARTITION_BUILD)/5_scan.odb

@@ -23,6 +23,17 @@ foreach lib [concat $libs $::env(ADDITIONAL_LIBS)] {
 read_db $::env(ABSTRACT_SOURCE)
 puts "read $::env(ABSTRACT_SOURCE)"
 
+# Time a database with a clock tree with its clocks propagated
+#
+# Before the tree, the clock pin's capacitance is that of every register's
+# clock pin (1.4 pF for core_clk), which no top tree can drive as it would
+# drive the built partition. From the tree on, the view carries the root
+# buffer's pin and the tree's insertion delay.
+set block [ord::get_db_block]
+set clock_sinks [llength [[[$block findBTerm core_clk] getNet] getITerms]]
+set ::clock_tree_built [expr {$clock_sinks < 16}]
+puts "clock tree: core_clk port drives $clock_sinks pins, tree [expr {$::clock_tree_built ? {built} : {not built}}]"
+
 # Read the constraints without the clock ports' driving cell
 #
 # write_timing_model counts a clock port's driving cell into every arc
@@ -39,7 +50,11 @@ puts -nonewline $stream $sdc
 close $stream
 read_constraints $copy
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # Leave out derates and uncertainty
 #

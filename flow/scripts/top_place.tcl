@@ -1,6 +1,7 @@
 # Top placement
 
 source [file join [file dirname [info script]] top_setup.tcl]
+source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] top_scan.tcl]
@@ -65,7 +66,7 @@ if {$spare_share < $::env(SPARE_AREA_SHARE)} {
 }
 
 # Stitch the chains
-stitch_top_chains $::env(TOP_SCAN_CHAINS) $::env(SCAN_CHAIN_LENGTH)
+stitch_top_chains $::env(TOP_SCAN_CHAINS) $::env(SCAN_CHAIN_LENGTH) $::env(SCAN_BAND_HEIGHT)
 join_partition_chains $::env(TOP_SCAN_CHAINS) 12
 
 # Estimate the wires again, since stitching removed the tied scan nets.
@@ -84,9 +85,17 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
 
 # Repair the slews that legalization stretched, and place the new buffers
-estimate_parasitics -placement
-repair_design
-detailed_placement
+#
+# Legalization moves cells in the crowded gap under the partitions by up to
+# 46 um, so the repair is repeated, for at most three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set violations [check_electrical legalized_$round]
+  if {!$violations} break
+  repair_design -slew_margin 10 -cap_margin 10
+  upsize_slow_drivers [level_path reports/place.legalized_$round.electrical.txt]
+  detailed_placement
+}
 optimize_mirroring
 if {[catch {check_placement -verbose} result]} {
   stage_fail "check_placement: $result"

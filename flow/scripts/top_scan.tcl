@@ -39,13 +39,53 @@ proc move_port {name net} {
   }
 }
 
-# Stitch the top's scan flops into chains by place
+# Place key of a point along bands that run west to east and back
+proc band_key {x y band} {
+  set row [expr {int($y / $band)}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
+# Order flops by clock branch, each branch along bands
 #
-# The flops are split by x into as many columns as there are chains, with
-# equal counts, and each chain runs up and down its column row by row. Every
-# chain stays in one clock domain. SDFH has only an inverted output, so each
-# chain inverts at every flop. A spare flop's output gets a net of its own.
-proc stitch_top_chains {chains limit} {
+# The flops behind one clock gate, and the free ones, each keep together,
+# so that most links join flops of one tree branch and see little skew.
+# A link is a QN straight into the next SI, and skew between two branches
+# would otherwise take a hold buffer on almost every link. Within a branch
+# the order runs along bands, and the branches follow each other in the
+# same order by their centres.
+proc branch_order {flops band} {
+  set branches [dict create]
+  foreach flop $flops {
+    lassign $flop x y inst
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $flop
+  }
+  set keyed_branches {}
+  dict for {net members} $branches {
+    set keyed [lmap flop $members {
+      lassign $flop x y inst
+      list {*}[band_key $x $y $band] $inst
+    }]
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+    set count [llength $members]
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 0}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / $count}]
+    lappend keyed_branches [list {*}[band_key $x $y $band] $ordered]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed_branches]] {
+    lappend order {*}[lindex $entry 2]
+  }
+  puts "scan: [dict size $branches] clock branches"
+  return $order
+}
+
+# Stitch the top's scan flops into chains
+#
+# The flops are ordered by clock branch and cut into chains of equal
+# length. Every chain stays in one clock domain. SDFH has only an inverted
+# output, so each chain inverts at every flop. A spare flop's output gets a
+# net of its own.
+proc stitch_top_chains {chains limit band} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -54,26 +94,21 @@ proc stitch_top_chains {chains limit} {
     if {$clock ne "core_clk"} {
       stage_fail "scan flop [$inst getName] is clocked from '$clock', not core_clk"
     }
-    set box [$inst getBBox]
-    lappend flops [list [$box xMin] [$box yMin] $inst]
+    lassign [box_centre_um [$inst getBBox]] x y
+    lappend flops [list $x $y $inst]
   }
   set count [llength $flops]
-  set length [expr {int(ceil(double($count) / $chains))}]
-  if {$length > $limit} {
-    puts "WARNING scan: $count flops need $length a chain in $chains chains, over the limit of $limit"
-  }
-
-  # Order each column's flops row by row, turning at each row
-  set flops [lsort -integer -index 0 $flops]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set order [branch_order $flops $band]
+  set start 0
+  set longest 0
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set column [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-    set keyed [lmap flop $column {
-      lassign $flop x y inst
-      set row [expr {$y / $row_height}]
-      list $row [expr {$row % 2 ? -$x : $x}] $inst
-    }]
-    set ordered [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $flop 2}]
+    set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
+    if {$length > $limit} {
+      stage_fail "a chain would hold $length flops, more than $limit"
+    }
+    set longest [expr {max($longest, $length)}]
+    set ordered [lrange $order $start [expr {$start + $length - 1}]]
+    incr start $length
 
     # Link scan_in, the flops and scan_out
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -87,8 +122,14 @@ proc stitch_top_chains {chains limit} {
     }
     move_port "scan_out\[$chain\]" $previous
   }
-  puts "scan: $count top flops in $chains chains of up to $length"
+  puts "scan: $count top flops in $chains chains of up to $longest"
   return $count
+}
+
+# Centre of a box in um
+proc box_centre_um {box} {
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
 # Join each partition's chains to their ports

@@ -49,3 +49,34 @@ proc read_top_constraints {} {
   read_constraints $::env(SDC_FILE)
   source $::env(SET_RC_TCL)
 }
+
+# Upsize each driver whose output slew breaks its limit
+#
+# repair_design counts such nets as repaired and leaves them (seen on fill
+# pins of a partition, whose pins load their drivers with 30 fF). Each
+# driver named in an electrical report takes the next larger drive of its
+# own cell and threshold.
+proc upsize_slow_drivers {report} {
+  set block [ord::get_db_block]
+  set resized 0
+  foreach {line name} [regexp -all -inline -line {^(\S+)/\S+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} [read_file $report]] {
+    set cell [get_cells -quiet $name]
+    if {![llength $cell]} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp {^([A-Z]+[0-9]*)x(\d+)(f?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> base drive suffix flavour]} continue
+    set larger {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[regexp "^${base}x(\\d+)f?_ASAP7_75t_${flavour}\$" [$master getName] -> size] && $size > $drive} {
+          lappend larger [list $size [$master getName]]
+        }
+      }
+    }
+    if {![llength $larger]} continue
+    set master [lindex [lsort -integer -index 0 $larger] 0 1]
+    replace_cell [$inst getName] $master
+    puts "electrical: [$inst getName] upsized to $master"
+    incr resized
+  }
+  return $resized
+}

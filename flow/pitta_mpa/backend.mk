@@ -1,0 +1,42 @@
+# Top flow settings after placement, by stage
+
+# The stages through placement hash config.mk into their keys, so the later
+# stages keep their settings here, where a change reruns only them.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Corners of the timing repair
+export CORNERS = slow fast
+
+# Clock tree
+# Partition clock pins are driven by repeater chains of CTS_BUFFER placed
+# every PARTITION_CLOCK_SPACING um, and trimmed with DELAY_BUFFER until the
+# weighted sum of the two corners' errors is within
+# PARTITION_CLOCK_TOLERANCE ps, about half of what one DELAY_BUFFER adds.
+# The chains scale with the corner less than the partition's own tree, so
+# the two errors differ by about 50 ps. The slow corner weighs more, since
+# its error is taken straight off the setup of the ports that go into a
+# partition (vtxK_ready), while at the fast corner the fill and
+# configuration hops have about 40 ps of hold margin. Sinks farther than CTS_SINK_REACH um from
+# their driver get a buffer of their own.
+export CTS_BUFFER = BUFx12f
+export CTS_WIRE_LAYER = M5
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_SINK_REACH = 60
+export PARTITION_CLOCK_SPACING = 60
+export PARTITION_CLOCK_TOLERANCE = 12
+export PARTITION_CLOCK_WEIGHT_SLOW = 1.0
+export PARTITION_CLOCK_WEIGHT_FAST = 0.25
+export DELAY_BUFFER = BUFx2
+
+# Timing repair margins in ps
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 6
+
+# Routing
+export MIN_CLK_ROUTING_LAYER = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export DETAILED_ROUTE_ITERATIONS = 64
+
+# Fill without decaps, which can break spacing to routed wires
+export ROUTED_FILL_CELLS = FILLER FILLERxp5

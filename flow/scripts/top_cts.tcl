@@ -1,0 +1,169 @@
+# Top clock tree
+
+source [file join [file dirname [info script]] top_setup.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] top_clock.tcl]
+source [file join [file dirname [info script]] ../../scripts/clock_report.tcl]
+stage_start cts
+read_top_stage 4_place.odb
+read_constraints $::env(SDC_FILE)
+set_wires
+set block [ord::get_db_block]
+set flavour $::env(PRIMARY_VT_TAG)
+set tree_buffer $::env(CTS_BUFFER)_ASAP7_75t_$flavour
+set delay_buffer $::env(DELAY_BUFFER)_ASAP7_75t_$flavour
+set clocks {core_clk fab_clk}
+
+# Take the SRAMs and partitions off the tree
+#
+# The tree builder would put both on a macro tree of their own. The SRAMs
+# are hung on the register tree once it is built, and each partition pin
+# gets a chain of its own with a latency target.
+set partitions {}
+set srams {}
+foreach macro [block_macros] {
+  if {[[$macro getMaster] getName] eq "mpa_partition"} {
+    lappend partitions [$macro getName]
+    foreach clock $clocks {
+      [$macro findITerm $clock] disconnect
+    }
+  } else {
+    lappend srams $macro
+    [$macro findITerm clk] disconnect
+  }
+}
+set partitions [lsort $partitions]
+puts "clock tree: [llength $srams] SRAM and [expr {2 * [llength $partitions]}] partition clock pins taken off the tree"
+
+# Build the register trees
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+
+# Hang the SRAMs on the register tree
+set leaves [ungated_leaf_nets core_clk]
+foreach sram $srams {
+  hang_on_leaf [$sram findITerm clk] $leaves
+}
+
+# Give far sinks a tree buffer of their own
+#
+# A register placed beside a distant fan-out, or an SRAM hung on a leaf,
+# can lie far from the buffer that clocks it, and its edge then slows past
+# the clock slew limit. Such a sink gets a tree buffer halfway along the
+# wire, which sharpens its edge without making it later.
+set reach [ord::microns_to_dbu $::env(CTS_SINK_REACH)]
+set far_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getBBox]
+    }
+  }
+  if {$driver eq "NULL"} continue
+  lassign [box_centre $driver] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [box_centre [[$iterm getInst] getBBox]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far_sinks [list $iterm $driver_x $driver_y]
+    }
+  }
+}
+set index 0
+foreach far $far_sinks {
+  lassign $far iterm driver_x driver_y
+  lassign [box_centre [$iterm getBBox]] x y
+  set location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+  set name clock_reach_$index
+  insert_clock_buffer $tree_buffer "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $location $name
+  puts "clock tree: [[$iterm getInst] getName] gets $name halfway to its driver"
+  incr index
+}
+
+# Note each register tree's root pins
+#
+# They are the loads on the clock port's net once the partitions and SRAMs
+# are off it.
+set root_pins {}
+foreach clock $clocks {
+  set net [[$block findBTerm $clock] getNet]
+  dict set root_pins $clock [lmap iterm [$net getITerms] {
+    format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+}
+
+# Read each partition's insertion delay from its views
+set views [dict create slow $::env(PARTITION_SLOW_LIB) fast $::env(PARTITION_FAST_LIB)]
+foreach clock $clocks {
+  foreach corner $::env(CORNERS) {
+    dict set insertion $clock $corner [view_insertion [dict get $views $corner] $clock]
+  }
+  puts "clock tree: partition insertion of $clock [join [lmap {corner time} [dict get $insertion $clock] {format {%s %.1f ps} $corner $time}] {, }]"
+}
+
+# Drive the partition pins and bring them to their targets
+#
+# Every chain is built before the first estimate of the parasitics, which
+# the netlist edits of odb would leave out of date.
+foreach clock $clocks {
+  foreach partition $partitions {
+    drive_partition_pin $partition $clock $tree_buffer $::env(PARTITION_CLOCK_SPACING)
+  }
+}
+set_propagated_clock [all_clocks]
+foreach clock $clocks {
+  balance_partition_clock $clock [dict get $insertion $clock] $partitions [dict get $root_pins $clock] \
+    $delay_buffer $::env(PARTITION_CLOCK_TOLERANCE)
+}
+
+# Legalize the tree buffers
+detailed_placement
+if {[catch {check_placement -verbose} result]} {
+  stage_fail "check_placement after the tree: $result"
+}
+
+# Time the built tree
+#
+# The constraints are read again with the clocks propagated, so that the
+# port budgets count from the registers' mean clock arrival.
+read_built_constraints
+estimate_parasitics -placement
+report_clock_tree built
+foreach clock $clocks {
+  report_partition_clocks $clock [dict get $insertion $clock] $partitions built
+}
+report_corner_slack tree
+
+# Repair setup at both corners
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+report_corner_slack setup_repair
+
+# Repair hold at both corners, shift paths included
+repair_hold_with_scan
+
+# Legalize the repair
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} result]} {
+  stage_fail "check_placement after repair: $result"
+}
+global_connect
+check_supplies 0
+
+# Report the stage
+estimate_parasitics -placement
+report_clock_tree repaired
+foreach clock $clocks {
+  report_partition_clocks $clock [dict get $insertion $clock] $partitions repaired
+}
+report_corner_slack cts
+report_stage_timing cts
+check_electrical cts
+set cells [standard_cells]
+puts [format "cells: %d, %.1f um2" [llength $cells] [instance_area $cells]]
+
+write_stage 6_cts.odb
+stage_end

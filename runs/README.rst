@@ -134,5 +134,14 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 0.099
      - not routed
      - 5,609
+   * - `015 <015-top-clock-tree.rst>`_
+     - top
+     - clock tree
+     - -7.4 / +59.6
+     - -55.1
+     - +2.4
+     - not routed
+     - not routed
+     - 6,056
 
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

@@ -18,6 +18,11 @@ sdc = ["constraints/mpa_partition.shift.sdc"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_word[1]", "cfg_word[2]", "cfg_word[3]", "cfg_word[4]", "cfg_word[5]", "cfg_word[6]", "cfg_word[7]", "cfg_word[8]", "cfg_word[9]", "cfg_word[10]", "cfg_word[11]", "cfg_word[12]", "cfg_word[13]", "cfg_word[14]", "cfg_word[15]", "cfg_word[16]", "cfg_word[17]", "cfg_word[18]", "cfg_word[19]", "cfg_word[20]", "cfg_word[21]", "cfg_word[22]", "cfg_word[23]", "cfg_word[24]", "cfg_word[25]", "cfg_word[26]", "cfg_word[27]", "cfg_word[28]", "cfg_word[29]", "cfg_word[30]", "cfg_word[31]"]
+reason = "bits 31:1 of the partition configuration word are reserved in the base revision, and the respin reads bit 1 through a spare flop"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

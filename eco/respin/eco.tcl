@@ -751,6 +751,21 @@ proc check_placement_unchanged {label} {
 check_placement_unchanged "after the edits"
 puts "edits: $changed_pins pins on [dict size $touched_nets] nets"
 
+# Add the nets that lost pin access in an earlier attempt
+#
+# The router can stop on a pin of an untouched net that finds no access
+# point beside the routed wires (DRT-1231). That net is listed here, and its
+# wires go too, so that the next attempt routes it afresh.
+set access_list [level_path reports/respin_eco.access_nets.txt]
+if {[file exists $access_list]} {
+  foreach name [split [string trim [read_file $access_list]] "\n"] {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL"} continue
+    dict set touched_nets $name $net
+    puts "route: $name lost pin access in an earlier attempt"
+  }
+}
+
 # Route the touched nets again
 #
 # Their old wires go. The routing layers are M2 to M6, as in the base, so
@@ -763,8 +778,27 @@ dict for {name net} $touched_nets {
   puts "route: $name wires removed"
 }
 global_route -end_incremental -congestion_report_file [level_path reports/respin_eco.congestion.rpt]
-detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
-  -output_drc [level_path reports/respin_eco.drc.rpt]
+utl::teeStringBegin
+set route_failed [catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
+  -output_drc [level_path reports/respin_eco.drc.rpt]} result]
+set route_log [utl::teeStringEnd]
+if {$route_failed} {
+  if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $route_log match inst_name pin]} {
+    stage_fail "detailed_route: $result"
+  }
+  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $inst_name]
+  }
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+    stage_fail "detailed_route: pin $inst_name/$pin has no access point and no net was found for it"
+  }
+  set stream [open $access_list a]
+  puts $stream [[[$inst findITerm $pin] getNet] getName]
+  close $stream
+  puts "RETRY: pin $inst_name/$pin has no access point, so its net goes into $access_list"
+  stage_fail "detailed_route stopped at pin $inst_name/$pin without an access point; run the ECO again"
+}
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 if {$violations} {

@@ -16,7 +16,7 @@ RESPIN_FILES = $(addprefix $(RESPIN_BUILD)/,final.odb final.def final.v final.gd
 # rebuilds a partition stage, so a missing base stops it here.
 respin_need = for file in $(1); do \
 	  if [ ! -s $$file ]; then \
-	    echo "respin: FAIL, $$file is missing; make final-partition builds it"; \
+	    echo "respin: FAIL, $$file is missing; $(2)"; \
 	    exit 1; \
 	  fi; \
 	done
@@ -51,14 +51,26 @@ $(RESPIN_BUILD)/1_synth.v: $(RESPIN_BUILD)/synth.key $(RESPIN_BUILD)/rtl/patched
 
 # Run the ECO on the base database
 $(RESPIN_BUILD)/eco.key: FORCE
-	@$(call respin_need,$(RESPIN_BASE_FILES))
+	@$(call respin_need,$(RESPIN_BASE_FILES),make final-partition builds it)
 	@$(call content_key,,$(RESPIN_BASE_FILES) eco/respin/eco.tcl $(PARTITION_BACKEND_COMMON) $(partition_SDC))
 
+#
+# A run that stops on a pin without an access point has listed that pin's
+# net for rerouting, and runs again, at most three times in all.
+RESPIN_ECO_LOG = $(RESPIN_BUILD)/orfs/logs/asap7/mpa_partition/base/respin_eco.log
+
 $(RESPIN_BUILD)/final.odb: $(RESPIN_BUILD)/eco.key
-	@echo "respin ECO: eco/respin/eco.tcl on $(PARTITION_BUILD)/final.odb, log in $(RESPIN_BUILD)/orfs/logs"
+	@echo "respin ECO: eco/respin/eco.tcl on $(PARTITION_BUILD)/final.odb, log in $(RESPIN_ECO_LOG)"
 	rm -f $(RESPIN_FILES)
-	$(call openroad_stage,$(PARTITION_BACKEND),$(RESPIN_BUILD),eco/respin/eco.tcl,respin_eco) \
-		ECO_BASE=$(abspath $(PARTITION_BUILD)/final.odb)
+	for attempt in 1 2 3; do \
+	  if $(call openroad_stage,$(PARTITION_BACKEND),$(RESPIN_BUILD),eco/respin/eco.tcl,respin_eco) \
+	      ECO_BASE=$(abspath $(PARTITION_BUILD)/final.odb); then \
+	    exit 0; \
+	  fi; \
+	  grep -q "^RETRY:" $(RESPIN_ECO_LOG) || exit 1; \
+	  echo "respin ECO: attempt $$attempt stopped on a pin without an access point"; \
+	done; \
+	exit 1
 
 $(filter-out %.odb,$(RESPIN_FILES)): $(RESPIN_BUILD)/final.odb
 
@@ -66,13 +78,13 @@ $(filter-out %.odb,$(RESPIN_FILES)): $(RESPIN_BUILD)/final.odb
 #
 # Every layer from the wells through M1 must be identical.
 respin-partition: $(RESPIN_BUILD)/1_synth.v $(RESPIN_BUILD)/final.odb
-	@$(call respin_need,$(RESPIN_FILES))
+	@$(call respin_need,$(RESPIN_FILES),the ECO did not write it)
 	python3 scripts/layer_xor.py $(PARTITION_BUILD)/final.gds $(RESPIN_BUILD)/final.gds \
 		| tee $(RESPIN_BUILD)/layer_xor.txt
 
 # Layer XOR fault
 # Plants one M1 shape in the respin, which the comparison must find.
 layer-xor-fault:
-	@$(call respin_need,$(PARTITION_BUILD)/final.gds $(RESPIN_BUILD)/final.gds)
+	@$(call respin_need,$(PARTITION_BUILD)/final.gds $(RESPIN_BUILD)/final.gds,make respin-partition builds both)
 	python3 scripts/layer_xor.py --fault $(PARTITION_BUILD)/final.gds $(RESPIN_BUILD)/final.gds \
 		| tee $(RESPIN_BUILD)/layer_xor_fault.txt

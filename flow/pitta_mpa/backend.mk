@@ -35,7 +35,10 @@ export HOLD_SLACK_MARGIN = 6
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4
-export ROUTING_LAYER_ADJUSTMENT = 0.25
+# The top's wires take about 10% of the tracks, but crowd the gap under the
+# partitions and the SRAM group, where the stock adjustment of 0.25 left
+# overflow.
+export ROUTING_LAYER_ADJUSTMENT = 0.10
 export DETAILED_ROUTE_ITERATIONS = 64
 
 # Fill without decaps, which can break spacing to routed wires

@@ -87,9 +87,22 @@ set centre [expr {$die_width / 2.0}]
 set mask_x [snap [expr {$centre - $::env(SRAM_GAP) / 2.0 - $sram_width}] $x_grid]
 set low_x [snap [expr {$centre + $::env(SRAM_GAP) / 2.0}] $x_grid]
 set high_x [snap [expr {$mask_x - $::env(SRAM_CHANNEL) - $sram_width}] $x_grid]
-place_macro -macro_name [$mask_ram getName] -location [list $mask_x $margin_y] -orientation MY -exact
-place_macro -macro_name [$low_ram getName] -location [list $low_x $margin_y] -orientation R0 -exact
-place_macro -macro_name [$high_ram getName] -location [list $high_x $margin_y] -orientation MY -exact
+
+# Put the SRAMs' pins on the M4 tracks
+#
+# The pins are 24 nm M4 stubs on a 48 nm pitch, the first centred 60 nm
+# above the macro's origin. On the core's bottom row they sit a quarter
+# pitch off the M4 tracks, which start at 12 nm, and the detailed router
+# found no path to the mask SRAM's pins. The SRAMs stand on the lowest row
+# whose height is a whole number of M4 pitches, which puts the pins on
+# tracks.
+set sram_y $margin_y
+while {abs(round($sram_y / 0.048) * 0.048 - $sram_y) > 1e-6} {
+  set sram_y [expr {$sram_y + 0.27}]
+}
+place_macro -macro_name [$mask_ram getName] -location [list $mask_x $sram_y] -orientation MY -exact
+place_macro -macro_name [$low_ram getName] -location [list $low_x $sram_y] -orientation R0 -exact
+place_macro -macro_name [$high_ram getName] -location [list $high_x $sram_y] -orientation MY -exact
 foreach macro [block_macros] {
   $macro setPlacementStatus FIRM
 }

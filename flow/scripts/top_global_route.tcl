@@ -2,18 +2,11 @@
 
 source [file join [file dirname [info script]] top_setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] top_clock.tcl]
 stage_start global_route
 read_top_stage 6_cts.odb
 read_constraints $::env(SDC_FILE)
 set_wires
-
-# Read the constraints again with the clocks propagated
-#
-# The port budgets count from the register nearest the mean clock arrival,
-# which is chosen as the constraints are read, so the wires are estimated
-# first.
-estimate_parasitics -placement
-read_built_constraints
 
 # Route globally on M2 to M7
 #
@@ -24,7 +17,56 @@ pin_access
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file [level_path reports/global_route.congestion.rpt]
 estimate_parasitics -global_routing
+
+# Read the constraints again with the clocks propagated
+#
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen as the constraints are read. With routed wires the
+# registers' arrivals move apart from placement's estimate, so the register
+# is chosen from the routes.
+read_built_constraints
 report_corner_slack routed
+
+# Bring the partition pins back to their targets with the routed wires
+#
+# The routed wires change the register trees more than the chains to the
+# partitions. Each early pin gets delay cells in front of the repeater that
+# drives it, and the new cells are routed before the next round. The
+# detailed placer is set up first, since buffer insertion legalizes each
+# new cell with it.
+set partitions [lsort [lmap inst [block_macros] {
+  expr {[[$inst getMaster] getName] eq "mpa_partition" ? [$inst getName] : [continue]}
+}]]
+set views [dict create slow $::env(PARTITION_SLOW_LIB) fast $::env(PARTITION_FAST_LIB)]
+set delay_buffer $::env(DELAY_BUFFER)_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+set tolerance $::env(PARTITION_CLOCK_TOLERANCE)
+detailed_placement
+foreach clock {core_clk fab_clk} {
+  set insertion [dict map {corner view} $views {view_insertion $view $clock}]
+  set added 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set sums [partition_clock_sums $clock $insertion $partitions "routed round $round"]
+    set moves 0
+    dict for {partition sum} $sums {
+      if {$sum >= -$tolerance} continue
+      set driver [partition_pin_driver $partition $clock]
+      lassign [lmap value [box_centre [$driver getBBox]] {ord::dbu_to_microns $value}] x y
+      for {set index 0} {$index < max(1, round(-$sum / (2.0 * $tolerance)))} {incr index} {
+        insert_clock_buffer $delay_buffer [$driver getName]/A [list $x $y] clock_${partition}_${clock}_routed_delay_$added
+        incr added
+      }
+      incr moves
+    }
+    if {!$moves} break
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  report_partition_clocks $clock $insertion $partitions routed
+  puts "clock tree: $added delay cells on $clock after routing"
+}
+report_corner_slack rebalanced
 
 # Repair with the routed parasitics
 #
@@ -53,7 +95,10 @@ for {set round 1} {$round <= 3} {incr round} {
   set setup [worst_slack -max]
   puts [format "global route round %d: %d electrical violations, setup %.1f ps" $round $violations $setup]
   if {!$violations && $setup >= 0} break
-  repair_design
+  if {[catch {repair_design} message]} {
+    puts "global route round $round: repair_design stopped, $message"
+  }
+  upsize_slow_drivers [level_path reports/global_route.round_$round.electrical.txt]
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
   global_route -start_incremental
   detailed_placement

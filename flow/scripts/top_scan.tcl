@@ -53,10 +53,21 @@ proc band_key {x y band} {
 # would otherwise take a hold buffer on almost every link. Within a branch
 # the order runs along bands, and the branches follow each other in the
 # same order by their centres.
-proc branch_order {flops band} {
+#
+# The spare flops in the end strips, channels and north strip follow the
+# last branch as one tour: up the west end strip, then west to east along
+# the north strip and down each channel on the way, and down the east end
+# strip. Ordered by bands, their links would cross the partitions, over
+# which the top has only M7.
+proc branch_order {flops band row_bottom west} {
   set branches [dict create]
+  set tour {}
   foreach flop $flops {
     lassign $flop x y inst
+    if {$y >= $row_bottom} {
+      lappend tour [list [expr {round($x / 10.0)}] [expr {$x < $west ? $y : -$y}] $inst]
+      continue
+    }
     dict lappend branches [[[$inst findITerm CLK] getNet] getName] $flop
   }
   set keyed_branches {}
@@ -75,7 +86,8 @@ proc branch_order {flops band} {
   foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed_branches]] {
     lappend order {*}[lindex $entry 2]
   }
-  puts "scan: [dict size $branches] clock branches"
+  lappend order {*}[lmap entry [lsort -integer -index 0 [lsort -real -index 1 $tour]] {lindex $entry 2}]
+  puts "scan: [dict size $branches] clock branches, [llength $tour] flops beside and above the partitions"
   return $order
 }
 
@@ -98,7 +110,10 @@ proc stitch_top_chains {chains limit band} {
     lappend flops [list $x $y $inst]
   }
   set count [llength $flops]
-  set order [branch_order $flops $band]
+  set partitions [lmap inst [block_macros] {expr {[[$inst getMaster] getName] eq "mpa_partition" ? [$inst getBBox] : [continue]}}]
+  set row_bottom [tcl::mathfunc::min {*}[lmap box $partitions {ord::dbu_to_microns [$box yMin]}]]
+  set west [tcl::mathfunc::min {*}[lmap box $partitions {ord::dbu_to_microns [$box xMin]}]]
+  set order [branch_order $flops $band $row_bottom $west]
   set start 0
   set longest 0
   for {set chain 0} {$chain < $chains} {incr chain} {

@@ -143,5 +143,14 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - not routed
      - not routed
      - 6,056
+   * - `017 <017-respin-trial-eco.rst>`_
+     - partition, respin
+     - ECO route, GDS (fails M1 XOR)
+     - -18.0 / not reported
+     - -126.4
+     - -9.8
+     - not recorded
+     - 0
+     - 4,271
 
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

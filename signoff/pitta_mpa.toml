@@ -32,6 +32,11 @@ lef = "build/views/mpa_partition.lef"
 gds = "build/mpa_partition/final.gds"
 lib = { slow = "build/views/mpa_partition_slow.lib", fast = "build/views/mpa_partition_fast.lib", typical = "build/views/mpa_partition_typical.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "axi_rresp[0]"]
+reason = "the read master counts the beats of each burst instead of reading rlast, and bit 1 of rresp alone tells an error response from a good one"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

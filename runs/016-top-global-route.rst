@@ -43,23 +43,29 @@ The rounds now report that and go on. Buffer insertion in this stage also stoppe
    * - Figure
      - Constraints read before routing
      - Read after routing, pins trimmed, drivers upsized
+     - The same, SRAMs on the M4 tracks (adopted)
    * - Overflow
+     - 0
      - 0
      - 0
    * - Setup, slow corner
      - -69.7 ps (TNS -248.9 ps)
      - -25.8 ps (TNS -90.2 ps)
+     - -27.7 ps (TNS -29.4 ps)
    * - Hold, slow and fast corners
      - +20.2 ps, +5.4 ps
      - +8.4 ps, +5.1 ps
+     - +8.6 ps, 0.0 ps
    * - Slew, capacitance and fanout violations
      - 103
+     - 0
      - 0
    * - Cells, area
      - 47,686, 6,127 um2
      - 47,454, 6,111 um2
+     - 47,255, 6,081 um2
 
-The five failing endpoints of the second run are the four ``vtxK_ready`` ports (-10.6 to -25.1 ps) and the end of chain 15, where the tour of spare flops ends at the east end strip, 420 um from ``scan_out[15]`` (-25.8 ps against its 30% budget).
+The second run failed on five endpoints: the four ``vtxK_ready`` ports (-10.6 to -25.1 ps) and the end of chain 15, where the tour of spare flops ends at the east end strip, 420 um from ``scan_out[15]`` (-25.8 ps against its 30% budget). The adopted run, rebuilt from the floorplan after the SRAMs moved up six rows (record 017), keeps only ``vtx3_ready`` at -1.7 ps and ``scan_out[15]`` at -27.7 ps, with a wirelength of 570,780 um. The chain's tour should end near its port, which is not done yet.
 
 Not checked
 -----------

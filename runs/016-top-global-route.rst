@@ -65,7 +65,7 @@ The rounds now report that and go on. Buffer insertion in this stage also stoppe
      - 47,454, 6,111 um2
      - 47,255, 6,081 um2
 
-The second run failed on five endpoints: the four ``vtxK_ready`` ports (-10.6 to -25.1 ps) and the end of chain 15, where the tour of spare flops ends at the east end strip, 420 um from ``scan_out[15]`` (-25.8 ps against its 30% budget). The adopted run, rebuilt from the floorplan after the SRAMs moved up six rows (record 017), keeps only ``vtx3_ready`` at -1.7 ps and ``scan_out[15]`` at -27.7 ps, with a wirelength of 570,780 um. The chain's tour should end near its port, which is not done yet.
+The second run failed on five endpoints: the four ``vtxK_ready`` ports (-10.6 to -25.1 ps) and the end of chain 15, where the tour of spare flops ends at the east end strip, 420 um from ``scan_out[15]`` (-25.8 ps against its 30% budget). The adopted run, rebuilt from the floorplan after the SRAMs moved up six rows (run 019), keeps only ``vtx3_ready`` at -1.7 ps and ``scan_out[15]`` at -27.7 ps, with a wirelength of 570,780 um. The chain's tour should end near its port, which is not done yet.
 
 Not checked
 -----------

@@ -143,15 +143,6 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - not routed
      - not routed
      - 6,056
-   * - `017 <017-respin-trial-eco.rst>`_
-     - partition, respin
-     - ECO route, GDS (fails M1 XOR)
-     - -18.0 / not reported
-     - -126.4
-     - -9.8
-     - not recorded
-     - 0
-     - 4,271
    * - `016 <016-top-global-route.rst>`_
      - top
      - global route
@@ -161,14 +152,23 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 0
      - not routed
      - 6,081
-   * - `017 <017-top-detailed-route.rst>`_
+   * - `017 <017-respin-trial-eco.rst>`_
+     - partition, respin
+     - ECO route, GDS (fails M1 XOR)
+     - -18.0 / not reported
+     - -126.4
+     - -9.8
+     - not recorded
+     - 0
+     - 4,271
+   * - `019 <019-top-detailed-route.rst>`_
      - top
      - detailed route (first iteration, not finished)
      - not timed
      - not timed
      - not timed
      - 0
-     - 11,621 at 60% of the first iteration
+     - 15,491 at 80% of the first iteration
      - 6,081
 
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

@@ -22,7 +22,7 @@ State
 
 The second run passed the point where the first stopped without an error. It was still in its first iteration when this record was written::
 
-    Completing 60% with 11621 violations.
+    Completing 80% with 15491 violations.
 
 A first iteration takes about 25 minutes at four threads, and the partition's detailed route needed four more after its first, so the top's route was not finished, and ``make final-top`` has not run. No routed database, GDS, SPEF or final timing exists yet for the top, and no DRC count or antenna check can be given.
 

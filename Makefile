@@ -110,13 +110,13 @@ $(eval $(call level_rules,mpa_partition,partition,$(PARTITION_CONFIG),$(PARTITIO
 
 # Partition stages after placement
 #
-# Scan stitching, clock tree, global and detailed routing and the final
-# database, GDS, netlist and parasitics. Their settings file includes the
+# Scan stitching, clock tree, global and detailed routing, repair on the
+# routed database, and the final database, GDS, netlist and parasitics. Their settings file includes the
 # placement settings and adds its own.
 PARTITION_BACKEND ?= flow/mpa_partition/backend.mk
 PARTITION_BACKEND_COMMON = flow/scripts/common.tcl flow/scripts/backend.tcl $(PARTITION_CONFIG) $(PARTITION_BACKEND)
 
-.PHONY: scan-partition cts-partition global-route-partition route-partition final-partition \
+.PHONY: scan-partition cts-partition global-route-partition route-partition route-eco-partition final-partition \
 	check-scan-partition clock-report-partition
 
 $(PARTITION_BUILD)/scan.key: $(PARTITION_BUILD)/4_place.odb FORCE
@@ -149,8 +149,16 @@ $(PARTITION_BUILD)/8_route.odb: $(PARTITION_BUILD)/route.key
 	@echo "detailed route mpa_partition: log in $(PARTITION_BUILD)/orfs/logs"
 	$(call openroad_stage,$(PARTITION_BACKEND),$(PARTITION_BUILD),flow/scripts/detail_route.tcl,8_route)
 
-$(PARTITION_BUILD)/final.key: $(PARTITION_BUILD)/8_route.odb FORCE
-	@$(call content_key,,$(PARTITION_BUILD)/8_route.odb flow/scripts/final.tcl scripts/clock_report.tcl $(PARTITION_BACKEND_COMMON) $(partition_SDC))
+$(PARTITION_BUILD)/route_eco.key: $(PARTITION_BUILD)/8_route.odb FORCE
+	@$(call content_key,,$(PARTITION_BUILD)/8_route.odb flow/scripts/extract_routed.tcl flow/scripts/route_eco.tcl $(PARTITION_BACKEND_COMMON) $(partition_SDC))
+
+$(PARTITION_BUILD)/8_1_route_eco.odb: $(PARTITION_BUILD)/route_eco.key
+	@echo "routed repair mpa_partition: log in $(PARTITION_BUILD)/orfs/logs"
+	$(call openroad_stage,$(PARTITION_BACKEND),$(PARTITION_BUILD),flow/scripts/extract_routed.tcl,8_0_extract)
+	$(call openroad_stage,$(PARTITION_BACKEND),$(PARTITION_BUILD),flow/scripts/route_eco.tcl,8_1_route_eco)
+
+$(PARTITION_BUILD)/final.key: $(PARTITION_BUILD)/8_1_route_eco.odb FORCE
+	@$(call content_key,,$(PARTITION_BUILD)/8_1_route_eco.odb flow/scripts/final.tcl scripts/clock_report.tcl $(PARTITION_BACKEND_COMMON) $(partition_SDC))
 
 $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.key
 	@echo "final mpa_partition: log in $(PARTITION_BUILD)/orfs/logs"
@@ -162,6 +170,7 @@ scan-partition: $(PARTITION_BUILD)/5_scan.odb
 cts-partition: $(PARTITION_BUILD)/6_cts.odb
 global-route-partition: $(PARTITION_BUILD)/7_global_route.odb
 route-partition: $(PARTITION_BUILD)/8_route.odb
+route-eco-partition: $(PARTITION_BUILD)/8_1_route_eco.odb
 final-partition: $(PARTITION_BUILD)/final.odb
 
 # Hold the stitched chains to the scan targets

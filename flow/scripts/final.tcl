@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] ../../scripts/clock_report.tcl]
 stage_start final
-read_corner_stage 8_route.odb
+read_corner_stage 8_1_route_eco.odb
 read_built_constraints
 set_wires
 

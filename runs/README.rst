@@ -161,6 +161,15 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - not recorded
      - 0
      - 4,271
+   * - `018 <018-partition-first-signoff.rst>`_
+     - partition
+     - GDS, full sign-off (M6 over the SRAM row, routed repair)
+     - -35.5 / -4.4
+     - -84.8
+     - +4.9
+     - 0
+     - 0
+     - 4,244
    * - `019 <019-top-detailed-route.rst>`_
      - top
      - detailed route (first iteration, not finished)

@@ -8,6 +8,19 @@ read_top_stage 6_cts.odb
 read_constraints $::env(SDC_FILE)
 set_wires
 
+# Take the non-default rules off the clock nets
+#
+# Incremental global routing stopped on a delay cell's clock net with a
+# heap underflow (GRT-0183) while the tree kept its rules.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "global route: non-default rules taken off $ruled nets"
+
 # Route globally on M2 to M7
 #
 # The partitions take M1 to M6 over their own area, so the top crosses

@@ -19,6 +19,11 @@ detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 
+# Save the routed database ahead of fill
+#
+# A failure in fill or its placement check would otherwise lose the routes.
+write_stage 8_0_routed.odb
+
 # Check antennas
 check_antennas -report_file [level_path reports/route.antennas.txt]
 

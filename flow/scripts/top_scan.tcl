@@ -54,11 +54,11 @@ proc band_key {x y band} {
 # the order runs along bands, and the branches follow each other in the
 # same order by their centres.
 #
-# The spare flops in the end strips, channels and north strip follow the
-# last branch as one tour: up the west end strip, then west to east along
-# the north strip and down each channel on the way, and down the east end
-# strip. Ordered by bands, their links would cross the partitions, over
-# which the top has only M7.
+# The spare flops in the end strips, channels and north strip form one
+# tour: up the west end strip, then west to east along the north strip and
+# down each channel on the way, and down the east end strip. Ordered by
+# bands, their links would cross the partitions, over which the top has
+# only M7. The procedure returns the branch order and the tour apart.
 proc branch_order {flops band row_bottom west} {
   set branches [dict create]
   set tour {}
@@ -86,9 +86,66 @@ proc branch_order {flops band row_bottom west} {
   foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed_branches]] {
     lappend order {*}[lindex $entry 2]
   }
-  lappend order {*}[lmap entry [lsort -integer -index 0 [lsort -real -index 1 $tour]] {lindex $entry 2}]
+  set tour [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $tour]] {lindex $entry 2}]
   puts "scan: [dict size $branches] clock branches, [llength $tour] flops beside and above the partitions"
-  return $order
+  return [list $order $tour]
+}
+
+# Manhattan distance in um between two instances' centres
+proc inst_distance {a b} {
+  lassign [box_centre_um [$a getBBox]] ax ay
+  lassign [box_centre_um [$b getBBox]] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Insert the tour inside one chain
+#
+# Both ends of the tour lie at the partitions' lower edge, far from the
+# scan ports under the core. At a chain's end, its link to the port is
+# timed in the functional mode against a share of the core clock's period
+# (the tour once ended 420 um from scan_out[15]). Inside a chain, its long
+# links are timed only at the shift clock's period. The tour goes where,
+# in either direction, it adds least wire, with at least one branch flop
+# of the same chain on each side.
+proc insert_tour {order tour chains} {
+  if {![llength $tour]} {
+    return $order
+  }
+  set count [expr {[llength $order] + [llength $tour]}]
+  set length [llength $tour]
+  set starts {}
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend starts $start
+    incr start [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
+  }
+  lappend starts $count
+  set best {}
+  foreach direction {forward reverse} {
+    set path [expr {$direction eq "forward" ? $tour : [lreverse $tour]}]
+    set first [lindex $path 0]
+    set last [lindex $path end]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      # The tour takes final places i to i + length - 1, and the branch flops
+      # order(i - 1) and order(i) stand on either side of it.
+      set low [expr {[lindex $starts $chain] + 1}]
+      set high [expr {[lindex $starts [expr {$chain + 1}]] - $length - 1}]
+      for {set i $low} {$i <= $high} {incr i} {
+        set before [lindex $order [expr {$i - 1}]]
+        set after [lindex $order $i]
+        set cost [expr {[inst_distance $before $first] + [inst_distance $last $after] - [inst_distance $before $after]}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $i $direction $path]
+        }
+      }
+    }
+  }
+  if {![llength $best]} {
+    stage_fail "the tour of [llength $tour] flops fits inside no chain"
+  }
+  lassign $best cost i direction path
+  puts [format "scan: tour inserted %s at place %d, %.1f um of added links" $direction $i $cost]
+  return [concat [lrange $order 0 [expr {$i - 1}]] $path [lrange $order $i end]]
 }
 
 # Stitch the top's scan flops into chains
@@ -113,7 +170,8 @@ proc stitch_top_chains {chains limit band} {
   set partitions [lmap inst [block_macros] {expr {[[$inst getMaster] getName] eq "mpa_partition" ? [$inst getBBox] : [continue]}}]
   set row_bottom [tcl::mathfunc::min {*}[lmap box $partitions {ord::dbu_to_microns [$box yMin]}]]
   set west [tcl::mathfunc::min {*}[lmap box $partitions {ord::dbu_to_microns [$box xMin]}]]
-  set order [branch_order $flops $band $row_bottom $west]
+  lassign [branch_order $flops $band $row_bottom $west] order tour
+  set order [insert_tour $order $tour $chains]
   set start 0
   set longest 0
   for {set chain 0} {$chain < $chains} {incr chain} {

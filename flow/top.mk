@@ -63,6 +63,26 @@ floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 pdn-top: $(TOP_BUILD)/3_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
 
+# Floorplan and scan check of the placed top
+#
+# The check reads the settings after placement, which include the placement
+# settings, so that the later stages' layers are held to the top's limit too.
+.PHONY: check-floorplan-top check-floorplan-fault-top
+check-floorplan-top: $(TOP_BUILD)/4_place.odb
+	$(OPENROAD_EXE) -python -no_splash -threads 1 -exit \
+		scripts/check_floorplan.py pitta_mpa $(TOP_BACKEND) $(TOP_BUILD)/4_place.odb
+
+# Floorplan check fault of the top
+# Holds a settings file with too wide a channel to the check, which must fail.
+check-floorplan-fault-top: $(TOP_BUILD)/4_place.odb
+	@echo "check-floorplan-fault-top: the check must fail on tests/cases/floorplan_fault_top/config.mk"
+	@if $(OPENROAD_EXE) -python -no_splash -threads 1 -exit scripts/check_floorplan.py \
+		pitta_mpa tests/cases/floorplan_fault_top/config.mk $(TOP_BUILD)/4_place.odb; then \
+		echo "check-floorplan-fault-top: FAIL, the check passed a wrong settings file"; exit 1; \
+	else \
+		echo "check-floorplan-fault-top: PASS, the check failed as it must"; \
+	fi
+
 # Stages after placement
 #
 # Clock tree, global and detailed routing, and the final database, GDS,

@@ -222,13 +222,51 @@ early-top: build/pitta_mpa/1_synth.v
 comma := ,
 
 # Own checks
-.PHONY: model-test fourstate respin-rtl
+.PHONY: model-test fourstate reset-pulse respin-rtl
 model-test:
 	python3 -m unittest -v model/test_model.py
 
 fourstate:
 	scripts/fourstate.sh
 	scripts/fourstate.sh --fault
+
+# One-cycle core resets in mid-traffic, each position in a run of its own so
+# that a fault at one position does not hide the next. The frozen RTL fails.
+RESET_PULSE_BUILD = build/reset_pulse
+RESET_PULSE_POSITIONS = launch raster read
+reset-pulse:
+	@mkdir -p $(RESET_PULSE_BUILD)
+	@echo "reset-pulse: building the testbench with Verilator, log in $(RESET_PULSE_BUILD)/build.log"
+	@if ! verilator --binary --timing --assert -Wno-fatal -j 2 --top-module pitta_mpa_tb \
+		--Mdir $(RESET_PULSE_BUILD)/obj_dir -o pitta_mpa_tb tests/fourstate/icg_model.v \
+		rtl/mpa_pkg.sv rtl/common/*.sv rtl/models/*.sv rtl/partition/*.sv rtl/top/*.sv tb/*.sv \
+		> $(RESET_PULSE_BUILD)/build.log 2>&1; then \
+		tail -n 20 $(RESET_PULSE_BUILD)/build.log; \
+		echo "RESET PULSE FAIL"; \
+		exit 1; \
+	fi
+	@failed=""; \
+	for position in $(RESET_PULSE_POSITIONS); do \
+	  log=$(RESET_PULSE_BUILD)/$$position.log; \
+	  echo "reset-pulse: +test=reset_pulse +case=reset_before +pulse=$$position, log in $$log"; \
+	  status=0; \
+	  $(RESET_PULSE_BUILD)/obj_dir/pitta_mpa_tb +test=reset_pulse +case=reset_before +pulse=$$position \
+	    +period_ns=0.9433 > $$log 2>&1 || status=$$?; \
+	  grep -E 'one-cycle core reset|core reset released|first command word after|BENCH (PASS|FAIL)|%Error' $$log \
+	    | awk '!seen[$$0]++' || true; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+	    echo "reset-pulse: $$position passed"; \
+	  else \
+	    echo "reset-pulse: $$position failed"; \
+	    failed="$$failed $$position"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "reset-pulse: failed at$$failed"; \
+	  echo "RESET PULSE FAIL"; \
+	  exit 1; \
+	fi; \
+	echo "RESET PULSE PASS"
 
 respin-rtl:
 	scripts/respin_rtl.sh

@@ -10,6 +10,7 @@ module pitta_mpa_tb;
   localparam int WINDOW_COUNTS = 9;
   localparam longint PROGRESS_INTERVAL = 4000;
   localparam logic [6:0] HELD_ATTRIBUTES = 7'h6B;
+  localparam longint LAUNCH_QUIET = 64;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -806,6 +807,73 @@ module pitta_mpa_tb;
     end
   endtask
 
+  // Set the ready rate of every vertex-launch link
+  task automatic set_vertex_ready(input int percent);
+    link[0].u_vertex.configure(percent);
+    link[1].u_vertex.configure(percent);
+    link[2].u_vertex.configure(percent);
+    link[3].u_vertex.configure(percent);
+  endtask
+
+  function automatic bit last_vertex_offered();
+    bit offered = 1'b0;
+    for (int k = 0; k < LINKS; k++) begin
+      offered |= vtx_valid[k] && vtx_last[k];
+    end
+    return offered;
+  endfunction
+
+  // Cut the first case with a one-cycle core reset while only vertex launch
+  // runs, and start the same case again through it
+  task automatic short_reset_in_launch();
+    longint quiet_since;
+    int     vertices_before;
+
+    // Hold vertex launch until the reads and the raster links have stopped. A
+    // one-cycle reset reaches the partitions after their links have closed, so
+    // rasK_last of a closed link can still show a triangle that was not sent.
+    set_vertex_ready(0);
+    quiet_since = longint'(cycle);
+    while (total_triangles_received() == 0 || longint'(cycle) - quiet_since < LAUNCH_QUIET) begin
+      @(posedge core_clk);
+      if (reads_outstanding != 0) begin
+        quiet_since = longint'(cycle);
+      end
+      for (int k = 0; k < LINKS; k++) begin
+        if (ras_valid[k] != 2'b00) begin
+          quiet_since = longint'(cycle);
+        end
+      end
+    end
+    $display("cycle %0d: raster links quiet with vertex launch held, after %0d triangles", cycle,
+             total_triangles_received());
+
+    // Release vertex launch and let the launchers stream
+    vertices_before = total_vertices_received();
+    set_vertex_ready(100);
+    while (total_vertices_received() == vertices_before) begin
+      @(posedge core_clk);
+    end
+    repeat (2) @(posedge core_clk);
+    load_links(case_dir, counts, 1'b1, 1'b1);
+    u_command.load_at_reset(case_dir, counts[0]);
+
+    // Pull the pin low for one edge, in a cycle that offers no meshlet's last
+    // vertex beat. The context that such a beat frees is released to the
+    // distributor after the distributor's own reset, which would then count
+    // one free context more than the partition has.
+    @(negedge core_clk);
+    while (last_vertex_offered()) begin
+      @(negedge core_clk);
+    end
+    $display("cycle %0d: one-cycle core reset while vertex launch runs, after %0d vertices", cycle,
+             total_vertices_received());
+    core_rst_n <= 1'b0;
+    @(negedge core_clk);
+    core_rst_n <= 1'b1;
+    $display("cycle %0d: core reset released, starting the case again", cycle);
+  endtask
+
   // Cut the first case with a core reset and start the second through it
   task automatic core_reset_in_traffic();
 
@@ -823,8 +891,8 @@ module pitta_mpa_tb;
              cycle, reads_outstanding, total_triangles_received(), total_vertices_received());
     load_links(second_case_dir, second_counts, 1'b0, 1'b1);
     u_command.load_at_reset(second_case_dir, second_counts[0]);
-    boundary_table = 1;
     @(negedge core_clk);
+    boundary_table = 1;
     core_rst_n <= 1'b0;
     repeat (6) @(posedge core_clk);
     @(negedge core_clk);
@@ -843,6 +911,129 @@ module pitta_mpa_tb;
     @(negedge fab_clk);
     fab_rst_n <= 1'b1;
     $display("cycle %0d: fabric reset released", cycle);
+  endtask
+
+  // One-cycle core resets
+  localparam int PULSE_LOOKAHEAD = 4;
+
+  string pulse_position;
+
+  function automatic bit last_vertex_taken();
+    bit taken = 1'b0;
+    for (int k = 0; k < LINKS; k++) begin
+      taken |= vtx_valid[k] && vtx_ready[k] && vtx_last[k];
+    end
+    return taken;
+  endfunction
+
+  function automatic bit raster_record_last(input int k, input int number);
+    logic [19:0] record;
+    case (k)
+      0: record = link[0].u_raster.expected[number];
+      1: record = link[1].u_raster.expected[number];
+      2: record = link[2].u_raster.expected[number];
+      default: record = link[3].u_raster.expected[number];
+    endcase
+    return record[19];
+  endfunction
+
+  // Find a raster link that carries a triangle now and ends its meshlet
+  // within the next few records, so that the partition issues that last
+  // triangle while its link is closed
+  function automatic bit raster_last_ahead();
+    bit ahead = 1'b0;
+    int next;
+    for (int k = 0; k < LINKS; k++) begin
+      if (ras_valid[k] != 2'b00) begin
+        next = triangles_received[k] + int'(ras_valid[k][0]) + int'(ras_valid[k][1]);
+        for (int j = 0; j < PULSE_LOOKAHEAD; j++) begin
+          if (next + j < triangles_expected[k] && raster_record_last(k, next + j)) begin
+            ahead = 1'b1;
+          end
+        end
+      end
+    end
+    return ahead;
+  endfunction
+
+  // Pull core_rst_n low for the next edge alone and offer the case again
+  // through it. Called at a falling edge.
+  task automatic pulse_core_reset(input bit final_pulse);
+    load_links(case_dir, counts, !final_pulse, 1'b1);
+    u_command.load_at_reset(case_dir, counts[0]);
+    core_rst_n <= 1'b0;
+    @(negedge core_clk);
+    core_rst_n <= 1'b1;
+    $display("cycle %0d: core reset released, starting the case again", cycle);
+  endtask
+
+  // Hold vertex launch until the raster links are quiet, then reset on the
+  // edge that takes a meshlet's last vertex beat
+  task automatic pulse_on_last_vertex(input bit final_pulse);
+    longint quiet_since;
+
+    set_vertex_ready(0);
+    quiet_since = longint'(cycle);
+    while (total_triangles_received() == 0 || longint'(cycle) - quiet_since < LAUNCH_QUIET) begin
+      @(posedge core_clk);
+      if (reads_outstanding != 0) begin
+        quiet_since = longint'(cycle);
+      end
+      for (int k = 0; k < LINKS; k++) begin
+        if (ras_valid[k] != 2'b00) begin
+          quiet_since = longint'(cycle);
+        end
+      end
+    end
+    $display("cycle %0d: raster links quiet with vertex launch held, after %0d triangles", cycle,
+             total_triangles_received());
+
+    // Release vertex launch and wait for a meshlet's last beat
+    set_vertex_ready(100);
+    @(negedge core_clk);
+    while (!last_vertex_taken()) begin
+      @(negedge core_clk);
+    end
+    $display("cycle %0d: one-cycle core reset on the edge that takes a meshlet's last vertex beat, after %0d vertices",
+             cycle, total_vertices_received());
+    pulse_core_reset(final_pulse);
+  endtask
+
+  // Reset while a raster link is about to send its meshlet's last triangle
+  task automatic pulse_on_raster_last(input bit final_pulse);
+    wait_mid_traffic(25, counts);
+    @(negedge core_clk);
+    while (!raster_last_ahead()) begin
+      @(negedge core_clk);
+    end
+    $display("cycle %0d: one-cycle core reset with a meshlet's last triangle due on a raster link, after %0d triangles",
+             cycle, total_triangles_received());
+    pulse_core_reset(final_pulse);
+  endtask
+
+  // Reset on the edge that takes a read beat, with reads outstanding
+  task automatic pulse_on_read_beat(input bit final_pulse);
+    wait_mid_traffic(50, counts);
+    @(negedge core_clk);
+    while (!(axi_rvalid && axi_rready)) begin
+      @(negedge core_clk);
+    end
+    $display("cycle %0d: one-cycle core reset on the edge that takes a read beat, with %0d reads outstanding after %0d triangles",
+             cycle, reads_outstanding, total_triangles_received());
+    pulse_core_reset(final_pulse);
+  endtask
+
+  // Run the chosen positions in turn, the last one followed by the case in full
+  task automatic core_pulses_in_traffic();
+    if (pulse_position == "all" || pulse_position == "launch") begin
+      pulse_on_last_vertex(pulse_position == "launch");
+    end
+    if (pulse_position == "all" || pulse_position == "raster") begin
+      pulse_on_raster_last(pulse_position == "raster");
+    end
+    if (pulse_position == "all" || pulse_position == "read") begin
+      pulse_on_read_beat(1'b1);
+    end
   endtask
 
   // Wait until the block is idle and every record has arrived
@@ -960,6 +1151,16 @@ module pitta_mpa_tb;
       read_counts(second_case_dir, second_counts);
       u_axi.load(second_case_dir, second_counts[9], second_counts[0]);
       count_records(second_case_dir, second_counts, 1);
+    end else if (test_name == "reset_pulse") begin
+      load_links(case_dir, counts, 1'b1, 1'b0);
+      if (!$value$plusargs("pulse=%s", pulse_position)) begin
+        pulse_position = "all";
+      end
+      if (pulse_position != "all" && pulse_position != "launch" && pulse_position != "raster" &&
+          pulse_position != "read") begin
+        fail($sformatf("unknown reset position %s", pulse_position));
+      end
+      $display("one-cycle core resets: %s", pulse_position == "all" ? "launch, raster and read in turn" : pulse_position);
     end else begin
       load_links(case_dir, counts, 1'b0, 1'b0);
     end
@@ -1007,7 +1208,7 @@ module pitta_mpa_tb;
         vtx_ready_pct = 20;
         slowdown = 6;
       end
-      "reset_core": begin
+      "reset_core", "reset_pulse": begin
         arready_pct = 100;
         rvalid_pct = 100;
         vtx_ready_pct = 100;
@@ -1026,6 +1227,9 @@ module pitta_mpa_tb;
     if (test_name == "reset_core") begin
       entries += longint'(second_counts[11]);
     end
+    if (test_name == "reset_pulse") begin
+      entries *= (pulse_position == "all") ? 4 : 2;
+    end
     cycle_budget = 20000 + 24 * slowdown * entries;
 
     // Reset and start
@@ -1035,8 +1239,12 @@ module pitta_mpa_tb;
     u_command.start();
 
     case (test_name)
-      "reset_core": core_reset_in_traffic();
+      "reset_core": begin
+        short_reset_in_launch();
+        core_reset_in_traffic();
+      end
       "reset_fab":  fabric_reset_in_traffic();
+      "reset_pulse": core_pulses_in_traffic();
       default: ;
     endcase
 

@@ -153,12 +153,22 @@ $(PARTITION_BUILD)/route_eco.key: $(PARTITION_BUILD)/8_route.odb FORCE
 	@$(call content_key,,$(PARTITION_BUILD)/8_route.odb flow/scripts/extract_routed.tcl flow/scripts/route_eco.tcl $(PARTITION_BACKEND_COMMON) $(partition_SDC))
 
 $(PARTITION_BUILD)/8_1_route_eco.odb: $(PARTITION_BUILD)/route_eco.key
-	@echo "routed repair mpa_partition: log in $(PARTITION_BUILD)/orfs/logs"
+	@echo "routed repair mpa_partition, first round: log in $(PARTITION_BUILD)/orfs/logs"
 	$(call openroad_stage,$(PARTITION_BACKEND),$(PARTITION_BUILD),flow/scripts/extract_routed.tcl,8_0_extract)
-	$(call openroad_stage,$(PARTITION_BACKEND),$(PARTITION_BUILD),flow/scripts/route_eco.tcl,8_1_route_eco)
+	$(call openroad_stage,$(PARTITION_BACKEND),$(PARTITION_BUILD),flow/scripts/route_eco.tcl,8_1_route_eco) \
+		ECO_INPUT=8_route ECO_OUTPUT=8_1_route_eco
 
-$(PARTITION_BUILD)/final.key: $(PARTITION_BUILD)/8_1_route_eco.odb FORCE
-	@$(call content_key,,$(PARTITION_BUILD)/8_1_route_eco.odb flow/scripts/final.tcl scripts/clock_report.tcl $(PARTITION_BACKEND_COMMON) $(partition_SDC))
+# A second round times the first one's changes with their routed wires
+$(PARTITION_BUILD)/route_eco_2.key: $(PARTITION_BUILD)/8_1_route_eco.odb FORCE
+	@$(call content_key,,$(PARTITION_BUILD)/8_1_route_eco.odb $(PARTITION_BUILD)/8_1_route_eco.spef flow/scripts/route_eco.tcl $(PARTITION_BACKEND_COMMON) $(partition_SDC))
+
+$(PARTITION_BUILD)/8_2_route_eco.odb: $(PARTITION_BUILD)/route_eco_2.key
+	@echo "routed repair mpa_partition, second round: log in $(PARTITION_BUILD)/orfs/logs"
+	$(call openroad_stage,$(PARTITION_BACKEND),$(PARTITION_BUILD),flow/scripts/route_eco.tcl,8_2_route_eco) \
+		ECO_INPUT=8_1_route_eco ECO_OUTPUT=8_2_route_eco
+
+$(PARTITION_BUILD)/final.key: $(PARTITION_BUILD)/8_2_route_eco.odb FORCE
+	@$(call content_key,,$(PARTITION_BUILD)/8_2_route_eco.odb flow/scripts/final.tcl scripts/clock_report.tcl $(PARTITION_BACKEND_COMMON) $(partition_SDC))
 
 $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.key
 	@echo "final mpa_partition: log in $(PARTITION_BUILD)/orfs/logs"
@@ -170,7 +180,7 @@ scan-partition: $(PARTITION_BUILD)/5_scan.odb
 cts-partition: $(PARTITION_BUILD)/6_cts.odb
 global-route-partition: $(PARTITION_BUILD)/7_global_route.odb
 route-partition: $(PARTITION_BUILD)/8_route.odb
-route-eco-partition: $(PARTITION_BUILD)/8_1_route_eco.odb
+route-eco-partition: $(PARTITION_BUILD)/8_2_route_eco.odb
 final-partition: $(PARTITION_BUILD)/final.odb
 
 # Hold the stitched chains to the scan targets

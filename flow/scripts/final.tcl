@@ -4,9 +4,23 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] ../../scripts/clock_report.tcl]
 stage_start final
-read_corner_stage 8_1_route_eco.odb
+read_corner_stage 8_2_route_eco.odb
 read_built_constraints
 set_wires
+
+# Rename what a Verilog netlist can't name
+#
+# The repair rounds name their clock split buffers and nets after the
+# round's stage (8_1_route_eco_clock_split_0), and a Verilog identifier
+# can't begin with a digit.
+set renamed 0
+foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getInsts]] {
+  if {[regexp {^[0-9]} [$object getName]]} {
+    $object rename eco_[$object getName]
+    incr renamed
+  }
+}
+puts "final: $renamed nets and instances renamed"
 
 # Fill the rows
 #

@@ -1,10 +1,31 @@
 # Partition repair on the routed database
+#
+# One round reads ECO_INPUT.odb with its extracted ECO_INPUT.spef and writes
+# ECO_OUTPUT.odb and ECO_OUTPUT.spef. Repair sees no parasitics for the nets
+# that it changes (EST-0027), so it is optimistic on them; a second round
+# on the first one's output times them with their routed wires.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
-stage_start route_eco
-read_corner_stage 8_route.odb
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+
+# Setup margin in ps, and the clock pin slews in ps at which a leaf net is
+# split: a register pin over clock_slew at the slow or fast corner starts
+# it, and every pin over clock_split moves
+set setup_margin 15
+set clock_slew 55
+set clock_split 45
+stage_start $output
+read_corner_stage $input.odb
 read_built_constraints
+
+# Let repair size the scan flops
+#
+# SDF* is kept from synthesis, which maps plain flops, and the scan flops
+# went in at x1. A flop that drives a port across the partition, such as a
+# pass-through register, needs a stronger output than x1.
+unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 set_wires
 set block [ord::get_db_block]
 
@@ -20,10 +41,11 @@ proc net_pins {net} {
 
 # Read the routed parasitics at each corner
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [level_path 8_route.spef]
+  read_spef -corner $corner [level_path $input.spef]
 }
 report_corner_slack extracted
 check_electrical extracted
+
 
 # Rebuild the global route
 #
@@ -48,8 +70,70 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# Clock pins with a slow edge
+#
+# Where a leaf net's wire is long, the slew at its far pins comes from the
+# wire and hardly changes with the corner (one register pin read 66 ps fast
+# and 73 ps slow, against 15 ps beside the driver). Such far pins get a tree
+# buffer halfway between the driver and their centre, which halves the wire
+# each side.
+set_propagated_clock [all_clocks]
+set tree_buffer $::env(CTS_BUFFER)_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+proc pin_slew {pin} {
+  return [get_property $pin slew_max]
+}
+set split 0
+foreach net [get_nets -hierarchical *] {
+  if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} continue
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set slow_registers [lmap pin $loads {expr {[get_property $pin is_register_clock] && [pin_slew $pin] > $::clock_slew ? $pin : [continue]}}]
+  if {![llength $slow_registers]} continue
+  set far [lmap pin $loads {expr {[pin_slew $pin] > $::clock_split ? $pin : [continue]}}]
+  set driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver_pin] != 1} continue
+  set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+  set box [$driver getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set far_x 0.0
+  set far_y 0.0
+  foreach pin $far {
+    set pin_box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set far_x [expr {$far_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [llength $far]}]
+    set far_y [expr {$far_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / [llength $far]}]
+  }
+  set location [list [ord::dbu_to_microns [expr {round(($x + $far_x) / 2)}]] [ord::dbu_to_microns [expr {round(($y + $far_y) / 2)}]]]
+  puts [format "route_eco: %s splits %d of %d pins, worst register pin %.1f ps" [get_full_name $net] [llength $far] [llength $loads] \
+    [tcl::mathfunc::max {*}[lmap pin $slow_registers {pin_slew $pin}]]]
+  insert_buffer -buffer_cell $tree_buffer -load_pins $far -location $location \
+    -buffer_name ${output}_clock_split_$split -net_name ${output}_clock_split_net_$split
+  [sta::sta_to_db_net [get_nets -of_objects [lindex $far 0]]] setSigType CLOCK
+  incr split
+}
+puts "route_eco: $split clock nets split"
+
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+
+# Repair the scan enable's slew
+#
+# Repair leaves nets under case analysis alone, and scan_en is held at 0 in
+# the functional mode. Without the case analysis it drives the shift mode's
+# every SE pin, whose slew sign-off judges in both modes.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_design -slew_margin 5 -cap_margin 5
+unset_path_exceptions -setup -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup by sizing only
+#
+# Repair sees no parasitics on the nets that it creates or extends. A clone
+# of a gate with 31 loads looked free and, once routed, lengthened its
+# input nets, which took the reference decode from -7 ps to -35 ps. Sizing
+# and threshold swaps keep every net's pins.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal
 repair_hold_with_scan
 detailed_placement
 foreach inst $locked {
@@ -70,11 +154,11 @@ if {[catch {check_placement -verbose} result]} {
 
 # Remove the wires of every changed net
 #
-# A net whose pins or cells changed or moved is routed again. New nets have
-# no wires yet.
+# A net whose pins or cells changed or moved is routed again, split clock
+# leaves included. New nets have no wires yet.
 set changed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set name [$net getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
   set wire [$net getWire]
@@ -84,25 +168,25 @@ foreach net [$block getNets] {
   incr changed
 }
 puts "route_eco: $changed nets changed"
-global_route -end_incremental -congestion_report_file [level_path reports/route_eco.congestion.rpt]
+global_route -end_incremental -congestion_report_file [level_path reports/$output.congestion.rpt]
 
 # Route the changed nets in detail
 detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
-  -output_drc [level_path reports/route_eco.drc.rpt]
+  -output_drc [level_path reports/$output.drc.rpt]
 set violations [detailed_route_num_drvs]
 puts "route_eco: $violations violations after detailed routing"
-check_antennas -report_file [level_path reports/route_eco.antennas.txt]
+check_antennas -report_file [level_path reports/$output.antennas.txt]
 global_connect
 
 # Save the database before extraction, which drops the router's patches
-write_stage 8_1_route_eco.odb
+write_stage $output.odb
 
 # Report the repaired partition
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [level_path 8_1_route_eco.spef]
+write_spef [level_path $output.spef]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [level_path 8_1_route_eco.spef]
+  read_spef -corner $corner [level_path $output.spef]
 }
 report_corner_slack route_eco
 check_electrical route_eco

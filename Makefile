@@ -304,7 +304,7 @@ flat-timing: build/pitta_mpa/final.v $(PARTITION_BUILD)/final.odb
 # every check of the signoff command at both levels, and the project's own
 # scripts. Each step runs even when an earlier one fails, and the run fails
 # if any did. It takes hours and runs outside CI.
-SIGNOFF_STEPS = signoff-partition signoff-top check-scan-partition clock-report-partition \
+SIGNOFF_STEPS = signoff-partition signoff-top check-scan-partition check-floorplan-top clock-report-partition \
 	scan-shift-partition scan-shift-top flat-timing fourstate
 
 .PHONY: signoff signoff-partition signoff-top
@@ -318,6 +318,7 @@ signoff:
 	$(MAKE) final-partition
 	$(MAKE) abstract-partition
 	$(MAKE) final-top
+	$(MAKE) handoff
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
@@ -350,7 +351,7 @@ PARTITION_VIEWS_FILES = $(addprefix $(VIEWS_BUILD)/,mpa_partition.lef mpa_partit
 -include flow/top.mk
 
 $(VIEWS_BUILD)/views.key: $(PARTITION_BUILD)/final.odb FORCE
-	@$(call content_key,,$(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.spef flow/scripts/abstract_partition.tcl $(PARTITION_BACKEND_COMMON) constraints/mpa_partition.func.sdc)
+	@$(call content_key,,$(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.spef flow/scripts/abstract_partition.tcl flow/scripts/views.tcl $(PARTITION_BACKEND_COMMON) constraints/mpa_partition.func.sdc)
 
 $(PARTITION_VIEWS_FILES) &: $(VIEWS_BUILD)/views.key
 	@echo "abstract mpa_partition: views from $(PARTITION_BUILD)/final.odb"
@@ -361,6 +362,23 @@ $(PARTITION_VIEWS_FILES) &: $(VIEWS_BUILD)/views.key
 
 .PHONY: abstract-partition
 abstract-partition: $(PARTITION_VIEWS_FILES)
+
+# Hand-off views
+#
+# make handoff gathers each level's GDS, LEF, Liberty at every corner,
+# netlist, SPEF and constraints in build/handoff/LEVEL.
+HANDOFF_BUILD ?= build/handoff
+.PHONY: handoff
+handoff: $(PARTITION_VIEWS_FILES) $(TOP_VIEWS_FILES)
+	rm -rf $(HANDOFF_BUILD)
+	mkdir -p $(HANDOFF_BUILD)/mpa_partition $(HANDOFF_BUILD)/pitta_mpa
+	cp $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/final.spef \
+		$(PARTITION_VIEWS_FILES) constraints/mpa_partition.func.sdc constraints/mpa_partition.shift.sdc \
+		$(HANDOFF_BUILD)/mpa_partition/
+	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
+		$(TOP_VIEWS_FILES) constraints/pitta_mpa.func.sdc constraints/pitta_mpa.shift.sdc \
+		$(HANDOFF_BUILD)/pitta_mpa/
+	@echo "handoff: views of both levels in $(HANDOFF_BUILD)"
 
 # Respin ECO of the partition
 -include eco/respin/respin.mk

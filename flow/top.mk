@@ -92,7 +92,7 @@ TOP_BACKEND ?= flow/pitta_mpa/backend.mk
 TOP_BACKEND_COMMON = flow/scripts/common.tcl flow/scripts/backend.tcl flow/scripts/top_setup.tcl \
 	$(TOP_CONFIG) $(TOP_BACKEND)
 
-.PHONY: cts-top global-route-top route-top final-top
+.PHONY: cts-top global-route-top route-top route-eco-top final-top
 
 $(TOP_BUILD)/cts.key: $(TOP_BUILD)/4_place.odb FORCE
 	@$(call content_key,,$(TOP_BUILD)/4_place.odb flow/scripts/top_cts.tcl flow/scripts/top_clock.tcl scripts/clock_report.tcl \
@@ -119,11 +119,23 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/route.key
 	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_route.tcl,8_route) \
 		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD))
 
+# Repair on the routed top, from parasitics extracted in a session of its own
+$(TOP_BUILD)/route_eco.key: $(TOP_BUILD)/8_route.odb FORCE
+	@$(call content_key,,$(TOP_BUILD)/8_route.odb flow/scripts/top_extract.tcl flow/scripts/top_route_eco.tcl \
+		flow/scripts/top_clock.tcl scripts/clock_report.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
+
+$(TOP_BUILD)/8_1_route_eco.odb: $(TOP_BUILD)/route_eco.key
+	@echo "routed repair pitta_mpa: log in $(TOP_BUILD)/orfs/logs"
+	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_extract.tcl,8_0_extract) \
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD))
+	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_route_eco.tcl,8_1_route_eco) \
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD))
+
 # The final stage merges the partition's own layout into the GDS.
 TOP_PARTITION_GDS ?= $(PARTITION_BUILD)/final.gds
 
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/8_route.odb FORCE
-	@$(call content_key,,$(TOP_BUILD)/8_route.odb $(TOP_PARTITION_GDS) flow/scripts/top_final.tcl flow/scripts/top_clock.tcl \
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/8_1_route_eco.odb FORCE
+	@$(call content_key,,$(TOP_BUILD)/8_1_route_eco.odb $(TOP_PARTITION_GDS) flow/scripts/top_final.tcl flow/scripts/top_clock.tcl \
 		scripts/clock_report.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.key
@@ -133,9 +145,28 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.key
 
 $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 
+# Top abstract views for the chip, one corner in each session
+TOP_HANDOFF_VIEWS ?= $(TOP_BUILD)/views
+TOP_VIEWS_FILES = $(addprefix $(TOP_HANDOFF_VIEWS)/,pitta_mpa.lef pitta_mpa_slow.lib pitta_mpa_fast.lib pitta_mpa_typical.lib)
+
+$(TOP_HANDOFF_VIEWS)/views.key: $(TOP_BUILD)/final.odb FORCE
+	@$(call content_key,,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef flow/scripts/top_views.tcl flow/scripts/views.tcl \
+		$(TOP_COMMON) constraints/pitta_mpa.func.sdc $(TOP_VIEWS_BUILD)/mpa_partition_typical.lib $(TOP_VIEWS))
+
+$(TOP_VIEWS_FILES) &: $(TOP_HANDOFF_VIEWS)/views.key
+	@echo "abstract pitta_mpa: views from $(TOP_BUILD)/final.odb"
+	for corner in slow fast typical; do \
+		$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_views.tcl,views_$$corner) \
+			ABSTRACT_CORNER=$$corner VIEWS_BUILD=$(abspath $(TOP_HANDOFF_VIEWS)) PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)); \
+	done
+
+.PHONY: views-top
+views-top: $(TOP_VIEWS_FILES)
+
 cts-top: $(TOP_BUILD)/6_cts.odb
 global-route-top: $(TOP_BUILD)/7_global_route.odb
 route-top: $(TOP_BUILD)/8_route.odb
+route-eco-top: $(TOP_BUILD)/8_1_route_eco.odb
 final-top: $(TOP_BUILD)/final.odb
 
 # Partition views from its placed database

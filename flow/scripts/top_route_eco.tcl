@@ -1,0 +1,161 @@
+# Top repair on the routed database
+
+source [file join [file dirname [info script]] top_setup.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] top_clock.tcl]
+source [file join [file dirname [info script]] ../../scripts/clock_report.tcl]
+stage_start route_eco
+read_top_stage 8_route.odb
+read_constraints $::env(SDC_FILE)
+set_wires
+set block [ord::get_db_block]
+
+# Pins of a net, with the masters and places of their instances
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+
+# Read the routed parasitics at each corner
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [level_path 8_route.spef]
+}
+read_built_constraints
+report_corner_slack extracted
+check_electrical extracted
+
+# Take the fill out and rebuild the global route
+#
+# Incremental routing starts from a global route, and the database keeps
+# only the detailed wires.
+remove_fillers
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route -congestion_iterations 100
+set before [dict create]
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+
+# Delay the register trees while the partition pins are late
+#
+# With routed wires the repeater chains to the partition pins came out
+# slower than the global route's estimate, so every pin was late, by 21 to
+# 38 ps on core_clk and 51 to 64 ps on fab_clk at the slow corner. Delay
+# cells go in front of each register tree's root, as in the clock tree
+# stage, until the latest pin is within the tolerance.
+set partitions [lsort [lmap inst [block_macros] {
+  expr {[[$inst getMaster] getName] eq "mpa_partition" ? [$inst getName] : [continue]}
+}]]
+set views [dict create slow $::env(PARTITION_SLOW_LIB) fast $::env(PARTITION_FAST_LIB)]
+set delay_buffer $::env(DELAY_BUFFER)_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+set tolerance $::env(PARTITION_CLOCK_TOLERANCE)
+foreach clock {core_clk fab_clk} {
+  set insertion [dict map {corner view} $views {view_insertion $view $clock}]
+  set port [$block findBTerm $clock]
+  set root_pins [lmap iterm [[$port getNet] getITerms] {
+    if {![string match clock_${clock}_root_delay_* [[$iterm getInst] getName]]} continue
+    format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+  if {[llength $root_pins] != 1} {
+    stage_fail "expected one root delay cell on $clock, found [llength $root_pins]"
+  }
+  lassign [box_centre [$port getBBox]] root_x root_y
+  set location [list [ord::dbu_to_microns $root_x] [expr {[ord::dbu_to_microns $root_y] + 2.0}]]
+  set added 0
+  set step [expr {2.0 * $tolerance}]
+  for {set round 1} {$round <= 4} {incr round} {
+    set sums [partition_clock_sums $clock $insertion $partitions "extracted round $round"]
+    set latest [tcl::mathfunc::max {*}[dict values $sums]]
+    if {$latest <= $tolerance} break
+    set count [expr {max(1, round($latest / $step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [insert_clock_buffer $delay_buffer $root_pins $location clock_${clock}_routed_root_delay_$added]
+      set root_pins [$buffer getName]/A
+      incr added
+    }
+  }
+  report_partition_clocks $clock $insertion $partitions extracted
+  puts "clock tree: $added delay cells in front of the $clock register tree"
+}
+report_corner_slack rebalanced
+
+# Repair slew and setup with the extracted parasitics
+#
+# Repair sees no parasitics on the nets that it creates or extends, so
+# setup is repaired by sizing only. Buffering is left to the slew repair,
+# whose long nets need it.
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal
+repair_hold_with_scan
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement} result]} {
+  puts "route_eco: legalizing again with every cell free, after: $result"
+  detailed_placement
+}
+if {[catch {check_placement -verbose} result]} {
+  stage_fail "check_placement after repair: $result"
+}
+
+# Count the changed nets and remove every signal wire
+#
+# Routing only the changed nets stopped with DRT-1231 (a flop's D pin with
+# no access point) on the 453 hold buffers' nets, whose pins the kept
+# wires had closed in. Every net is routed again in detail from its
+# global route.
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    incr changed
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "route_eco: $changed nets changed, every net routed again"
+global_route -end_incremental -congestion_report_file [level_path reports/route_eco.congestion.rpt]
+
+# Route the changed nets in detail
+detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
+  -output_drc [level_path reports/route_eco.drc.rpt]
+set violations [detailed_route_num_drvs]
+puts "route_eco: $violations violations after detailed routing"
+check_antennas -report_file [level_path reports/route_eco.antennas.txt]
+write_stage 8_1_routed.odb
+
+# Fill the rows again
+set fillers {}
+foreach vt $::env(ASAP7_USE_VT) {
+  set tag [string map {LVT L RVT R SLVT SL} $vt]
+  foreach cell $::env(ROUTED_FILL_CELLS) {
+    lappend fillers ${cell}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fillers
+if {[catch {check_placement -verbose} result]} {
+  stage_fail "check_placement after fill: $result"
+}
+global_connect
+check_supplies 0
+write_stage 8_1_route_eco.odb
+set cells [standard_cells]
+puts [format "cells: %d, %.1f um2" [llength $cells] [instance_area $cells]]
+stage_end

@@ -289,6 +289,12 @@ module pitta_mpa_tb;
     cycle <= cycle + 64'd1;
   end
 
+  // Hold the design's assertions until reset has acted
+  //
+  // From a random start the reset bridges' outputs are random too, so an
+  // assertion would judge state that no reset has set yet.
+  initial $assertoff;
+
   // Read a case's counts, failing when the case is missing
   task automatic read_counts(input string dir, output logic [31:0] values [0:15]);
     int    file;
@@ -1234,6 +1240,7 @@ module pitta_mpa_tb;
 
     // Reset and start
     initial_reset();
+    $asserton;
     checking = 1'b1;
     $display("cycle %0d: reset released, starting %0d command words", cycle, counts[0]);
     u_command.start();

@@ -292,11 +292,13 @@ scan-shift-top: build/pitta_mpa/final.v $(PARTITION_BUILD)/final.odb
 
 # Flat timing across the hierarchy, each mode and corner in a session of its own
 flat-timing: build/pitta_mpa/final.v $(PARTITION_BUILD)/final.odb
+	failed=""; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    FLAT_TIMING="$$mode $$corner" sta -no_splash -threads 2 -exit scripts/flat_timing.tcl || exit 1; \
+	    FLAT_TIMING="$$mode $$corner" sta -no_splash -threads 2 -exit scripts/flat_timing.tcl || failed="$$failed $$mode/$$corner"; \
 	  done; \
-	done
+	done; \
+	if [ -n "$$failed" ]; then echo "flat-timing: FAIL in$$failed"; exit 1; fi
 
 # Full sign-off
 #

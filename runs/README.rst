@@ -179,5 +179,32 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 0
      - 15,491 at 80% of the first iteration
      - 6,081
+   * - `020 <020-partition-repair-rounds.rst>`_
+     - partition
+     - routed repair, two rounds
+     - +16.4 / +14.9
+     - 0
+     - -6.4 ps
+     - not recorded
+     - 0
+     - 4,294
+   * - `021 <021-top-route-and-repair.rst>`_
+     - top
+     - detailed route and routed repair
+     - -87.3 / +68.7
+     - -87.3
+     - +0.2 ps
+     - 0
+     - 0
+     - 6,071
+   * - `022 <022-signoff-both-levels.rst>`_
+     - both
+     - sign-off
+     - partition +11.3 / +16.4, top -87.3 / +68.7
+     - top -87.3
+     - partition -6.4 ps, top +0.3 ps
+     - 0
+     - 0 (sign-off DRC)
+     - 4,252 and 5,789
 
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

@@ -31,6 +31,7 @@ name = "mpa_partition"
 lef = "build/views/mpa_partition.lef"
 gds = "build/mpa_partition/final.gds"
 lib = { slow = "build/views/mpa_partition_slow.lib", fast = "build/views/mpa_partition_fast.lib", typical = "build/views/mpa_partition_typical.lib" }
+report = "build/signoff/partition/report.json"
 
 [[allow]]
 what = "unread_input"

@@ -25,7 +25,13 @@ if {![llength $config_registers]} {
   stage_fail "no register takes cfg_word from its port"
 }
 puts "configuration registers: [join [lmap inst $config_registers {$inst getName}] {, }]"
-insert_spares_beside spare_config $config_registers {SDFHx1 INVx2 NAND2x2 NOR2x2 TIELOx1} \
+
+# Add the spare configuration bit's port buffer and hold buffers
+#
+# The path from cfg_word[0] to its register holds a port buffer and three
+# hold buffers, so a new configuration bit needs as many. The trial respin
+# took them from the nearest grid groups.
+insert_spares_beside spare_config $config_registers {SDFHx1 INVx2 NAND2x2 NOR2x2 TIELOx1 BUFx4 BUFx2 BUFx2 BUFx2} \
   core_clk [$scan_enable_net getName] $flavour
 
 # Find the keep-all register

@@ -136,6 +136,11 @@ Scan shift
 
 ``make scan-shift-top`` traced 64 chains through the top's final netlist and the four partitions' (28,576 scan flops, the longest chain 492), and shifted a pattern through every one of them without a mismatch.
 
+Hand-off views
+--------------
+
+``make views-top`` wrote the top's LEF and its Liberty at the slow, fast and typical corners, each corner in a session of its own, and ``make handoff`` gathered both levels' GDS, LEF, Liberty, netlist, SPEF and constraints in ``build/handoff/``. The hand-off was run with the make option ``-o`` on the view keys, since the spare plan's later change (commit 4d74626) would otherwise have started the partition again from placement. The views were not read back into another design.
+
 Not checked
 -----------
 

@@ -37,3 +37,13 @@ name = "fab_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze, from 50% utilization with spare cells included
+[[goal]]
+figure = "die_area_um2"
+max = 14200
+
+# Sustained replay of fully surviving meshlets, in the base and the respin
+[[goal]]
+figure = "bench_cycles_per_meshlet"
+max = 16.25

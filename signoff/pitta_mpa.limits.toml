@@ -81,3 +81,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_meshlet"
 max = 16.25
+
+# Outline at RTL freeze: four partitions of the 50% utilization outline in a
+# row along the north edge, channels, end strips and the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 123000

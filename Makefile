@@ -241,7 +241,7 @@ fourstate:
 	scripts/fourstate.sh --fault
 
 # One-cycle core resets in mid-traffic, each position in a run of its own so
-# that a fault at one position does not hide the next. The frozen RTL fails.
+# that a fault at one position does not hide the next.
 RESET_PULSE_BUILD = build/reset_pulse
 RESET_PULSE_POSITIONS = launch raster read
 reset-pulse:
@@ -307,7 +307,7 @@ flat-timing: build/pitta_mpa/final.v $(PARTITION_BUILD)/final.odb
 # scripts. Each step runs even when an earlier one fails, and the run fails
 # if any did. It takes hours and runs outside CI.
 SIGNOFF_STEPS = signoff-partition signoff-top check-scan-partition check-floorplan-top clock-report-partition \
-	scan-shift-partition scan-shift-top flat-timing fourstate
+	scan-shift-partition scan-shift-top flat-timing fourstate reset-pulse
 
 .PHONY: signoff signoff-partition signoff-top
 signoff-partition: $(PARTITION_BUILD)/final.odb
@@ -333,7 +333,7 @@ signoff:
 # make test needs only the sources. make ci adds the partition's flow
 # through placement, the early sign-off runs and the floorplan check.
 .PHONY: test ci
-test: model-test fourstate function-partition function-top
+test: model-test fourstate reset-pulse function-partition function-top
 
 ci: test early-partition early-top check-floorplan-partition check-floorplan-fault
 

@@ -100,3 +100,8 @@ Later work that changed the architecture was reviewed the same way.
      - medium
      - Fixed. List bursts are at most 8 beats and are interleaved with meshlet reads. The workload run replays 1,024 meshlets, so list refills fall inside the measured window.
      - ``workload``, with ``model/throughput.py`` giving the expected rate.
+   * - R2-4
+     - With a one-cycle pulse on ``core_rst_n``, the top's logic took the bridge's second stage and each partition registered it once more, so the two levels were reset at different edges. A context freed by a partition at the top's reset edge reached the distributor after its reset, and ``rasK_last`` could stay high while its link was closed (``make reset-pulse`` failed at two of three positions on the RTL of commit b93f750).
+     - high
+     - Fixed after RTL freeze. The top's logic takes the bridge's third stage, so both levels are reset at edges P + 3 to R + 2, and ``rasK_last`` is closed with ``rasK_valid``. The change was read against the statement of work, the specification and the patch alone. That reading confirmed the edge count and the port edges of the interface's resets table, and found three more points: the change lacked a review entry and a sentence in the specification (both added here); ``rasK_last`` was missing from the resets table (added); and the interface did not say from which edge a returned credit counts (it now says from edge R + 3, which predates the change).
+     - ``make reset-pulse`` (one-cycle core resets at a vertex launch, at a meshlet's last triangle and at a read beat), ``reset_core``, ``reset_fab``, the four-state check, mutants and coverage at both levels.

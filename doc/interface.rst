@@ -348,7 +348,7 @@ Let P be the first rising edge of a clock at which its reset pin is sampled low,
      - Closed
      - Open again
    * - ``core_rst_n``
-     - ``cmd_ready``, ``axi_arvalid``, ``axi_rready``, ``rasK_valid``, ``vtxK_valid``
+     - ``cmd_ready``, ``axi_arvalid``, ``axi_rready``, ``rasK_valid``, ``rasK_last``, ``vtxK_valid``
      - low from edge P
      - may rise from edge R + 3
    * - ``fab_rst_n``
@@ -356,7 +356,9 @@ Let P be the first rising edge of a clock at which its reset pin is sampled low,
      - 0 from edge P
      - carries the beat captured at edge R + 3 and later ones, each 4 cycles after it was on ``fab_in``
 
-Closing outputs change only at a clock edge, so a receiver that keeps running never sees them change inside a cycle. Between P and R + 3 no port takes a transfer: ``cmd_ready`` and ``axi_rready`` stay low, and ``rasK_credit`` and ``vtxK_ready`` are ignored.
+Closing outputs change only at a clock edge, so a receiver that keeps running never sees them change inside a cycle. Between P and R + 3 no port takes a transfer: ``cmd_ready`` and ``axi_rready`` stay low, and ``rasK_credit`` and ``vtxK_ready`` are ignored. A credit sampled at edge R + 3 or later counts, so a raster side that leaves its own reset with the block returns nothing before that edge.
+
+Inside the block, the top's core logic and the four partitions are reset at the same edges, P + 3 to R + 2, however short the pulse: each partition registers its copy of the bridge's second stage once more, and the top's logic takes the bridge's third stage. No transfer between the top and a partition can then fall between their two resets.
 
 A core reset alone stops and clears the core domain, the configuration registers included. Reads in flight are lost, and the AXI slave and the raster pipes are reset with it, so every raster link holds 24 credits again and the first meshlet after the reset goes to partition 0. The pass-through bus keeps running. A fabric reset alone clears the pass-through registers and loses the beats in flight, and replay continues.
 

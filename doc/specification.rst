@@ -238,7 +238,7 @@ No signal crosses between the two clocks. The external delays of the ports are s
      - both
      - 30% of the shift period
 
-Each reset pin is a synchronous input of its clock and is timed like any other port. This differs from the first plan, in which the reset bridges asserted asynchronously. An asynchronous assertion would change handshake outputs such as ``cmd_ready`` and ``axi_arvalid`` inside a cycle, so a receiver that keeps running could sample them while they change (finding R2-2 of the design review). Each pin now feeds a bridge of flops that stages the reset for its domain, and the logic behind it uses synchronous reset, since the ASAP7 scan flops have no reset pin. Every port of the domain closes from the first edge that samples the pin low and opens again from the third edge after the pin is sampled high, so outputs change only at clock edges. The exact edges, and what a reset of one domain alone does to the other, are given in the resets section of `Pitta-MPA interface <interface.rst>`_.
+Each reset pin is a synchronous input of its clock and is timed like any other port. This differs from the first plan, in which the reset bridges asserted asynchronously. An asynchronous assertion would change handshake outputs such as ``cmd_ready`` and ``axi_arvalid`` inside a cycle, so a receiver that keeps running could sample them while they change (finding R2-2 of the design review). Each pin now feeds a bridge of flops that stages the reset for its domain, and the logic behind it uses synchronous reset, since the ASAP7 scan flops have no reset pin. Every port of the domain closes from the first edge that samples the pin low and opens again from the third edge after the pin is sampled high, so outputs change only at clock edges. The top's logic and the partitions enter and leave a core reset at the same edges: a partition registers its copy of the bridge's second stage once more, so the top's own logic takes the third stage (finding R2-4). The exact edges, and what a reset of one domain alone does to the other, are given in the resets section of `Pitta-MPA interface <interface.rst>`_.
 
 The top's ``core_clk`` tree gives each partition's clock pin a latency target, the top registers' latency less the partition's own insertion delay at each corner. The short fill and configuration hops between the top and the partitions then need few hold buffers. The top's SRAMs are taken off the macro tree and hung on the register tree after clock tree synthesis.
 

@@ -30,7 +30,10 @@ module mpa_reset_bridge #(
     port_open <= open_next;
   end
 
-  assign reset_n = stage2;
+  // The logic beside the bridge takes stage 3. A partition registers its
+  // copy of stage 2 once more, so that both levels enter and leave reset at
+  // the same edge, however short the pulse on the pin.
+  assign reset_n = stage3;
 
   // Copies of stage 2 and of the port-open register for far loads. Each
   // copy has the same input as its original, so it holds the same value in

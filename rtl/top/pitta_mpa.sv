@@ -184,6 +184,7 @@ module pitta_mpa
   logic [PARTITIONS-1:0]                 fill_error;
   logic [PARTITIONS-1:0]                 fill_release;
   logic [PARTITIONS-1:0][1:0]            ras_valid;
+  logic [PARTITIONS-1:0]                 ras_last;
   logic [PARTITIONS-1:0]                 vtx_valid;
   logic [PARTITIONS-1:0][FAB_BITS-1:0]   fab_chain;
   logic [PARTITIONS-1:0][PARTITION_SCAN_CHAINS-1:0] partition_scan_out;
@@ -398,7 +399,7 @@ module pitta_mpa
     .ras_valid      (ras_valid[0]),
     .ras_tri0       (ras0_tri0),
     .ras_tri1       (ras0_tri1),
-    .ras_last       (ras0_last),
+    .ras_last       (ras_last[0]),
     .ras_credit     (ras0_credit),
     .vtx_valid      (vtx_valid[0]),
     .vtx_ready      (vtx0_ready),
@@ -431,7 +432,7 @@ module pitta_mpa
     .ras_valid      (ras_valid[1]),
     .ras_tri0       (ras1_tri0),
     .ras_tri1       (ras1_tri1),
-    .ras_last       (ras1_last),
+    .ras_last       (ras_last[1]),
     .ras_credit     (ras1_credit),
     .vtx_valid      (vtx_valid[1]),
     .vtx_ready      (vtx1_ready),
@@ -464,7 +465,7 @@ module pitta_mpa
     .ras_valid      (ras_valid[2]),
     .ras_tri0       (ras2_tri0),
     .ras_tri1       (ras2_tri1),
-    .ras_last       (ras2_last),
+    .ras_last       (ras_last[2]),
     .ras_credit     (ras2_credit),
     .vtx_valid      (vtx_valid[2]),
     .vtx_ready      (vtx2_ready),
@@ -497,7 +498,7 @@ module pitta_mpa
     .ras_valid      (ras_valid[3]),
     .ras_tri0       (ras3_tri0),
     .ras_tri1       (ras3_tri1),
-    .ras_last       (ras3_last),
+    .ras_last       (ras_last[3]),
     .ras_credit     (ras3_credit),
     .vtx_valid      (vtx_valid[3]),
     .vtx_ready      (vtx3_ready),
@@ -519,6 +520,10 @@ module pitta_mpa
   assign ras1_valid = ras_valid[1] & {2{core_copy_port_open[1]}};
   assign ras2_valid = ras_valid[2] & {2{core_copy_port_open[2]}};
   assign ras3_valid = ras_valid[3] & {2{core_copy_port_open[3]}};
+  assign ras0_last = ras_last[0] & core_copy_port_open[0];
+  assign ras1_last = ras_last[1] & core_copy_port_open[1];
+  assign ras2_last = ras_last[2] & core_copy_port_open[2];
+  assign ras3_last = ras_last[3] & core_copy_port_open[3];
   assign vtx0_valid = vtx_valid[0] & core_copy_port_open[0];
   assign vtx1_valid = vtx_valid[1] & core_copy_port_open[1];
   assign vtx2_valid = vtx_valid[2] & core_copy_port_open[2];

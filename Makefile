@@ -87,7 +87,7 @@ $(4)/3_pdn.odb: $(4)/pdn.key
 	$$(call openroad_stage,$(3),$(4),$(6),3_pdn)
 
 $(4)/place.key: $(4)/3_pdn.odb FORCE
-	@$$(call content_key,,$(4)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/spares.tcl flow/scripts/respin_spares.tcl flow/scripts/pass_through_column.tcl $$($(2)_COMMON) $$($(2)_SDC))
+	@$$(call content_key,,$(4)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/spares.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/respin_spares.tcl flow/scripts/pass_through_column.tcl $$($(2)_COMMON) $$($(2)_SDC))
 
 $(4)/4_place.odb: $(4)/place.key
 	@echo "placement $(1): log in $(4)/orfs/logs"

@@ -16,15 +16,19 @@ export SCAN_BAND_HEIGHT = 4.32
 export SCAN_PORT_BUFFER = BUFx4
 
 # Clock tree
+# Clusters of at most 16 registers within 25 um keep each leaf's wire short
+# enough that no routed leaf needs splitting. A clock gate whose registers
+# are 20 ps or more before the mean gets a tree buffer per 20 ps.
 export CTS_BUFFER = BUFx12f
 export CTS_WIRE_LAYER = M5
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 40
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 25
 export CTS_SINK_REACH = 30
+export CTS_BALANCE_STEP = 20
 
 # Timing repair margins in ps
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 6
+export HOLD_SLACK_MARGIN = 8
 
 # Routing
 export MIN_ROUTING_LAYER = M2

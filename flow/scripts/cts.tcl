@@ -138,6 +138,70 @@ if {[catch {check_placement -verbose} result]} {
 read_built_constraints
 estimate_parasitics -placement
 report_clock_tree built
+
+# Balance the gated branches
+#
+# The tree builder gives each clock gate a tree of its own and balances
+# them against the ungated branches only coarsely: of the 8-register gates,
+# some drive their registers directly and some through three levels, so
+# their registers came about 30 ps before or 25 ps after the mean. A gate
+# whose registers are early by a step or more gets a tree buffer per step in
+# front of its clock pin, which delays its whole branch alike.
+proc gate_arrivals {clock corner} {
+  set all {}
+  set gates [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set arrivals [pin_arrivals $pin]
+    if {![dict exists $arrivals $clock $corner]} continue
+    set time [dict get $arrivals $clock $corner]
+    lappend all $time
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} break
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        dict lappend gates [$driver getName] $time
+        break
+      }
+      set net "NULL"
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+          break
+        }
+      }
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $gates]
+}
+set balance_step $::env(CTS_BALANCE_STEP)
+lassign [gate_arrivals core_clk slow] mean gates
+set balanced 0
+dict for {gate times} $gates {
+  set early [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+  set inst [$block findInst $gate]
+  set box [$inst getBBox]
+  for {set step 0} {$step < int(floor($early / $balance_step))} {incr step} {
+    insert_buffer -buffer_cell $tree_buffer -load_pins [get_pins "$gate/CLK"] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name clock_balance_$balanced -net_name clock_balance_net_$balanced
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+    incr balanced
+  }
+}
+puts [format "clock tree: %d balance buffers in front of %d clock gates, registers' mean %.1f ps at the slow corner" \
+  $balanced [dict size $gates] $mean]
+detailed_placement
+if {[catch {check_placement -verbose} result]} {
+  stage_fail "check_placement after balancing: $result"
+}
+estimate_parasitics -placement
+report_clock_tree balanced
 report_corner_slack tree
 
 # Repair setup at both corners

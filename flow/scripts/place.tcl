@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 stage_start place
 read_stage 3_pdn.odb
 read_constraints $::env(SDC_FILE)
@@ -96,6 +97,13 @@ if {[info exists ::env(RESPIN_SPARES)] && $::env(RESPIN_SPARES)} {
 }
 global_connect
 protect_spares
+
+# Build the scan enable tree
+#
+# Every scan flop, spare flops included, and every clock gate's test enable
+# now hangs on the port buffer's net.
+build_scan_enable_tree [$scan_enable_net getName] $::env(SCAN_ENABLE_LEAF_BIN) $::env(SCAN_ENABLE_BRANCH_BIN) \
+  $::env(SCAN_ENABLE_MAX_LOADS) BUFx6f_ASAP7_75t_$flavour BUFx12f_ASAP7_75t_$flavour BUFx16f_ASAP7_75t_$flavour
 
 # Repair and legalize
 #

@@ -64,7 +64,14 @@ export HOLD_BUFFER_BAND = 6.0
 export HOLD_BUFFER_BAND_DENSITY = 50
 
 # Power grid
+# M6 pairs every 4.32 um, the first centred 3.6 um above the core edge. The
+# top's M6 straps follow the same heights across the channels, and this
+# offset also gives the top's 2.7 um north strip a pair of its own.
 export PDN_PIN_LAYER = M6
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_SPACING = 0.096
+export PDN_M6_PITCH = 4.32
+export PDN_M6_OFFSET = 3.6
 
 # Placement
 export MAX_ROUTING_LAYER = M6

@@ -258,13 +258,53 @@ proc spread_pins {ports layer edge from to} {
   puts [format "pins: %d on the %s edge on %s, from %.3f to %.3f um" $count $edge $layer $first [expr {$position - $step * $pitch}]]
 }
 
+# Every other M6 track clear of the supply straps, from a height upward
+#
+# The straps come in VSS and VDD pairs, as the power grid stage draws them.
+proc strap_gap_tracks {from count} {
+  set m6 [[[ord::get_db] getTech] findLayer M6]
+  set grid [[ord::get_db_block] findTrackGrid $m6]
+  set half_wire [expr {[ord::dbu_to_microns [$m6 getWidth]] / 2.0}]
+  set clearance [expr {[ord::dbu_to_microns [$m6 getSpacing]] + $half_wire}]
+  set core_bottom [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
+  set pitch $::env(PDN_M6_PITCH)
+  set pair_bottom [expr {$core_bottom + $::env(PDN_M6_OFFSET) - $::env(PDN_M6_WIDTH) / 2.0}]
+  set pair_height [expr {2 * $::env(PDN_M6_WIDTH) + $::env(PDN_M6_SPACING)}]
+  set tracks {}
+  set clear 0
+  foreach track [$grid getGridY] {
+    set y [ord::dbu_to_microns $track]
+    if {$y < $from} continue
+    set phase [expr {fmod($y - $pair_bottom + 10 * $pitch, $pitch)}]
+    if {$phase < $pair_height + $clearance || $phase > $pitch - $clearance} continue
+    if {[incr clear] % 2} continue
+    lappend tracks $y
+    if {[llength $tracks] == $count} break
+  }
+  if {[llength $tracks] < $count} {
+    stage_fail "only [llength $tracks] M6 tracks clear of the straps above $from um"
+  }
+  return $tracks
+}
+
 # Place the pass-through pins
 #
 # fab_in and fab_out stand at the same heights on the west and east edges,
-# over the SRAM row, where M6 carries the bus across the partition.
+# from the SRAM row up, where M6 carries the bus across the partition. They
+# take only the M6 tracks between the supply straps, so that the bus runs
+# straight between them, and the top can draw its own M6 straps across the
+# channels at the same heights.
 suppress_message PPL 70
-spread_pins [get_ports {fab_in[*]}] M6 west $sram_y [expr {$sram_y + $sram_height}]
-spread_pins [get_ports {fab_out[*]}] M6 east $sram_y [expr {$sram_y + $sram_height}]
+set m6_width [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer M6] getWidth]]
+foreach {bus edge x} [list fab_in west 0 fab_out east $die_width] {
+  set names [lsort -dictionary [lmap port [get_ports ${bus}[*]] {get_full_name $port}]]
+  set tracks [strap_gap_tracks $sram_y [llength $names]]
+  foreach name $names y $tracks {
+    place_pin -pin_name $name -layer M6 -location [list $x $y] -pin_size [list 0.192 $m6_width] -force_to_die_boundary
+  }
+  puts [format "pins: %d %s pins on the %s edge on M6 between the straps, from %.3f to %.3f um" \
+    [llength $names] $bus $edge [lindex $tracks 0] [lindex $tracks end]]
+}
 
 # Place the other pins by edge
 #

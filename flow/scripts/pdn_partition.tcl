@@ -16,12 +16,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps. M6 straps cross the M5 straps and are the partition's supply pins,
 # which the top joins from M7. They run over the SRAM row as well, since with
 # M5 alone the cells between the SRAMs dropped 7% of the supply. The
-# pass-through bus takes the M6 tracks between them.
+# pass-through bus takes the M6 tracks between them. The top draws its own
+# M6 straps across the channels at the same heights, and its north strip
+# takes one pair on the same pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
+  -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -101,7 +101,9 @@ protect_spares
 # Build the scan enable tree
 #
 # Every scan flop, spare flops included, and every clock gate's test enable
-# now hangs on the port buffer's net.
+# now hangs on the port buffer's net. insert_buffer stops on parasitics
+# estimated before the spares went in (EST-0104).
+estimate_parasitics -placement
 build_scan_enable_tree [$scan_enable_net getName] $::env(SCAN_ENABLE_LEAF_BIN) $::env(SCAN_ENABLE_BRANCH_BIN) \
   $::env(SCAN_ENABLE_MAX_LOADS) BUFx6f_ASAP7_75t_$flavour BUFx12f_ASAP7_75t_$flavour BUFx16f_ASAP7_75t_$flavour
 

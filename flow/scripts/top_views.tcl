@@ -29,5 +29,5 @@ abstract_constraints $::env(SDC_FILE) $copy
 set ::clock_tree_built 1
 read_constraints $copy
 read_spef [level_path final.spef]
-write_views $::env(DESIGN_NAME) $corner $views
+write_views $::env(DESIGN_NAME) $corner $views $copy
 stage_end

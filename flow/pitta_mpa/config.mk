@@ -60,14 +60,19 @@ export MACRO_HALO = 0.54
 export TAP_DISTANCE = 25
 
 # Power grid
-export PDN_STRAP_PITCH = 5.4
-export PDN_TOP_PITCH = 10.8
+export PDN_TOP_PITCH = 5.4
+export PDN_TOP_WIDTH = 0.288
 export PDN_PIN_LAYER = M7
 
 # Placement
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
+
+# Fill buffer fences under the partitions' fill pins: 40 um wide, at half
+# density
+export FILL_FENCE_WIDTH = 40.0
+export FILL_FENCE_DENSITY = 0.5
 export SPARE_GRID = 30.0
 export SPARE_NORTH_PITCH = 45.0
 export SPARE_REACH = 25.0

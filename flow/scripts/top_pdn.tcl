@@ -19,48 +19,89 @@ set row_bottom [[[lindex $partitions 0] getBBox] yMin]
 set row_top [[[lindex $partitions 0] getBBox] yMax]
 set die [$block getDieArea]
 
-# Keep M6 free beside the partitions
+# Follow the partitions' M6 straps
 #
 # The pass-through bus crosses the channels and end strips on M6, level with
-# the partitions' pins, so no M6 strap may stand there. Temporary M6
-# obstructions beside the partitions make the grid generator leave them out.
-# Cells there take their supply from the M5 straps, which run on into the
-# top strip.
+# the partitions' pins, which lie between the partitions' own M6 supply
+# straps. The top's M6 straps take the same pitch and heights, so that they
+# cross the channels and end strips between the bus wires.
 set m6 [$tech findLayer M6]
-set keepouts {}
-set left [$die xMin]
+set strap_bottoms {}
+foreach mterm [[[lindex $partitions 0] getMaster] getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $m6} {
+        lappend strap_bottoms [expr {[$box yMin] + $row_bottom}]
+      }
+    }
+  }
+}
+set strap_bottoms [lsort -integer -unique $strap_bottoms]
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch [ord::dbu_to_microns [expr {[lindex $strap_bottoms 2] - [lindex $strap_bottoms 0]}]]
+set core [$block getCoreArea]
+set m6_offset [expr {fmod([ord::dbu_to_microns [expr {[lindex $strap_bottoms 0] - [$core yMin]}]] + $m6_width / 2.0, $m6_pitch)}]
+set m6_offset [format %.3f $m6_offset]
+puts "power grid: M6 straps at a pitch of $m6_pitch um from $m6_offset um, as in the partitions"
+
+# Put both supplies on M7 in every gap between partitions
+#
+# M7 straps alternate VDD and VSS every half pitch. Their offset is chosen
+# so that each end strip and channel holds a VDD and a VSS strap whole,
+# whose M6 straps then feed the cells there.
+set m7_width $::env(PDN_TOP_WIDTH)
+set m7_pitch $::env(PDN_TOP_PITCH)
+set gaps {}
+set left [ord::dbu_to_microns [$core xMin]]
 foreach partition $partitions {
   set box [$partition getBBox]
-  lappend keepouts [odb::dbObstruction_create $block $m6 $left $row_bottom [$box xMin] $row_top]
-  set left [$box xMax]
+  lappend gaps [list $left [ord::dbu_to_microns [$box xMin]]]
+  set left [ord::dbu_to_microns [$box xMax]]
 }
-lappend keepouts [odb::dbObstruction_create $block $m6 $left $row_bottom [$die xMax] $row_top]
-
-# Place one M6 pair in the middle of the north strip
-#
-# The M6 straps follow one pitch over the whole die. Their offset puts a
-# VDD and VSS pair in the middle of the strip above the partitions, whose
-# rails have no other way to M7.
-set pitch $::env(PDN_STRAP_PITCH)
-set pair_height [expr {2 * 0.288 + 0.096}]
-set north_middle [expr {([ord::dbu_to_microns $row_top] + [ord::dbu_to_microns [$die yMax]]) / 2.0}]
-set m6_offset [expr {fmod($north_middle - $pair_height / 2.0, $pitch)}]
-set m6_offset [format %.3f [expr {round($m6_offset / 0.064) * 0.064}]]
-puts "power grid: M6 straps at a pitch of $pitch um from $m6_offset um"
+lappend gaps [list $left [ord::dbu_to_microns [$core xMax]]]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set best_offset {}
+set best_clearance -1
+for {set offset 0.0} {$offset < $m7_pitch} {set offset [expr {$offset + 0.018}]} {
+  set clearance 1e9
+  foreach gap $gaps {
+    lassign $gap x1 x2
+    foreach net_phase {0 1} {
+      set inside -1e9
+      set first [expr {int(ceil(($x1 - $core_left - $offset) / $m7_pitch)) - 1}]
+      for {set k $first} {$k <= $first + 2} {incr k} {
+        set centre [expr {$core_left + $offset + ($k + $net_phase / 2.0) * $m7_pitch}]
+        set room [expr {min($centre - $m7_width / 2.0 - $x1, $x2 - $centre - $m7_width / 2.0)}]
+        set inside [expr {max($inside, $room)}]
+      }
+      set clearance [expr {min($clearance, $inside)}]
+    }
+  }
+  if {$clearance > $best_clearance} {
+    set best_clearance $clearance
+    set best_offset [format %.3f $offset]
+  }
+}
+if {$best_clearance < 0.1} {
+  stage_fail "no M7 offset puts both supplies in every channel and end strip"
+}
+puts [format "power grid: M7 straps at a pitch of %.2f um from %s um, both supplies in every gap with %.3f um to spare" \
+  $m7_pitch $best_offset $best_clearance]
 
 # Standard cell grid
 #
-# M1 rails with M2 over them carry the vias up to the M5 straps, whose pitch
-# puts a VDD and a VSS strap into every channel and end strip. M6 straps cross
-# them in the top strip and above the partitions. M7 straps run over the
-# whole die, VDD and VSS evenly interleaved, and are the top's supply pins.
+# M1 rails with M2 over them carry the vias up to the M5 straps, which the M6
+# straps cross. M7 straps run over the whole die and are the top's supply
+# pins.
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$::env(PDN_TOP_PITCH) / 2.0 - 0.544}] \
-  -pitch $::env(PDN_TOP_PITCH) -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2.0 - $m7_width}] \
+  -pitch $m7_pitch -offset $best_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -82,26 +123,46 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(TOP_SRAMS)
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
-foreach keepout $keepouts {
-  odb::dbObstruction_destroy $keepout
-}
 
 # Check the grid
 #
-# No M6 shape may lie beside the partitions, and each partition must be
-# joined to the M7 straps.
+# Every gap between partitions must join M6 straps of both supplies to M7,
+# and every partition must be joined to the M7 straps. No M6 supply shape may
+# come nearer a pass-through pin than the layer's spacing.
 check_supplies
-set m6_beside 0
+set spacing [$m6 getSpacing]
+set pins {}
+foreach partition $partitions {
+  foreach iterm [$partition getITerms] {
+    if {![string match fab_* [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    lappend pins [list [$box yMin] [$box yMax]]
+  }
+}
 set joins [dict create]
+set fed [dict create]
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach shape [$swire getWires] {
       if {[$shape yMax] <= $row_bottom || [$shape yMin] >= $row_top} continue
       if {![$shape isVia]} {
-        if {[$shape getTechLayer] eq $m6} {
-          incr m6_beside
+        if {[$shape getTechLayer] ne $m6} continue
+        foreach pin $pins {
+          lassign $pin y1 y2
+          if {[$shape yMin] < $y2 + $spacing && [$shape yMax] > $y1 - $spacing} {
+            stage_fail "an M6 $net strap at [ord::dbu_to_microns [$shape yMin]] um lies on a pass-through pin"
+          }
         }
         continue
+      }
+      set via [$shape getBlockVia]
+      if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M6" && [[$via getTopLayer] getName] eq "M7"} {
+        foreach gap $gaps {
+          lassign $gap x1 x2
+          if {[ord::dbu_to_microns [$shape xMin]] >= $x1 && [ord::dbu_to_microns [$shape xMax]] <= $x2} {
+            dict incr fed [list $gap $net]
+          }
+        }
       }
       foreach partition $partitions {
         set box [$partition getBBox]
@@ -112,10 +173,15 @@ foreach net {VDD VSS} {
     }
   }
 }
-if {$m6_beside} {
-  stage_fail "$m6_beside M6 supply shapes lie beside the partitions"
+foreach gap $gaps {
+  foreach net {VDD VSS} {
+    if {![dict exists $fed [list $gap $net]]} {
+      stage_fail [format "no %s via joins M6 to M7 in the gap from %.3f to %.3f um" $net {*}$gap]
+    }
+  }
+  puts [format "power grid: gap from %.3f to %.3f um, M6 joined to M7 by %d VDD and %d VSS vias" {*}$gap \
+    [dict get $fed [list $gap VDD]] [dict get $fed [list $gap VSS]]]
 }
-puts "power grid: M6 is free beside the partitions"
 foreach partition $partitions {
   set name [$partition getName]
   if {![dict exists $joins $name]} {

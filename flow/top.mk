@@ -125,17 +125,29 @@ $(TOP_BUILD)/route_eco.key: $(TOP_BUILD)/8_route.odb FORCE
 		flow/scripts/top_clock.tcl scripts/clock_report.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_BUILD)/8_1_route_eco.odb: $(TOP_BUILD)/route_eco.key
-	@echo "routed repair pitta_mpa: log in $(TOP_BUILD)/orfs/logs"
+	@echo "routed repair pitta_mpa, first round: log in $(TOP_BUILD)/orfs/logs"
 	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_extract.tcl,8_0_extract) \
-		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD))
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) EXTRACT_INPUT=8_route
 	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_route_eco.tcl,8_1_route_eco) \
-		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD))
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) ECO_INPUT=8_route ECO_OUTPUT=8_1_route_eco
+
+# A second round times the first one's changes with their routed wires
+$(TOP_BUILD)/route_eco_2.key: $(TOP_BUILD)/8_1_route_eco.odb FORCE
+	@$(call content_key,,$(TOP_BUILD)/8_1_route_eco.odb flow/scripts/top_extract.tcl flow/scripts/top_route_eco.tcl \
+		flow/scripts/top_clock.tcl scripts/clock_report.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
+
+$(TOP_BUILD)/8_2_route_eco.odb: $(TOP_BUILD)/route_eco_2.key
+	@echo "routed repair pitta_mpa, second round: log in $(TOP_BUILD)/orfs/logs"
+	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_extract.tcl,8_1_extract) \
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) EXTRACT_INPUT=8_1_route_eco
+	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_route_eco.tcl,8_2_route_eco) \
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) ECO_INPUT=8_1_route_eco ECO_OUTPUT=8_2_route_eco
 
 # The final stage merges the partition's own layout into the GDS.
 TOP_PARTITION_GDS ?= $(PARTITION_BUILD)/final.gds
 
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/8_1_route_eco.odb FORCE
-	@$(call content_key,,$(TOP_BUILD)/8_1_route_eco.odb $(TOP_PARTITION_GDS) flow/scripts/top_final.tcl flow/scripts/top_clock.tcl \
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/8_2_route_eco.odb FORCE
+	@$(call content_key,,$(TOP_BUILD)/8_2_route_eco.odb $(TOP_PARTITION_GDS) flow/scripts/top_final.tcl flow/scripts/top_clock.tcl \
 		scripts/clock_report.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.key
@@ -166,7 +178,7 @@ views-top: $(TOP_VIEWS_FILES)
 cts-top: $(TOP_BUILD)/6_cts.odb
 global-route-top: $(TOP_BUILD)/7_global_route.odb
 route-top: $(TOP_BUILD)/8_route.odb
-route-eco-top: $(TOP_BUILD)/8_1_route_eco.odb
+route-eco-top: $(TOP_BUILD)/8_2_route_eco.odb
 final-top: $(TOP_BUILD)/final.odb
 
 # Partition views from its placed database
@@ -192,7 +204,7 @@ EARLY_SOURCE ?= $(PARTITION_BUILD)/5_scan.odb
 .PHONY: abstract-partition-placed
 
 $(EARLY_VIEWS_BUILD)/views.key: FORCE
-	@$(call content_key,,$(EARLY_SOURCE) flow/scripts/top_abstract.tcl constraints/mpa_partition.func.sdc flow/scripts/common.tcl $(PARTITION_CONFIG))
+	@$(call content_key,,$(EARLY_SOURCE) flow/scripts/top_abstract.tcl flow/scripts/views.tcl constraints/mpa_partition.func.sdc flow/scripts/common.tcl $(PARTITION_CONFIG))
 
 $(EARLY_VIEWS) &: $(EARLY_VIEWS_BUILD)/views.key
 	@echo "abstract mpa_partition: early views from $(EARLY_SOURCE)"

@@ -1,6 +1,7 @@
 # Partition abstract views
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] views.tcl]
 set corner $::env(ABSTRACT_CORNER)
 stage_start abstract_$corner
 set views $::env(VIEWS_BUILD)
@@ -35,19 +36,8 @@ set ::clock_tree_built [expr {$clock_sinks < 16}]
 puts "clock tree: core_clk port drives $clock_sinks pins, tree [expr {$::clock_tree_built ? {built} : {not built}}]"
 
 # Read the constraints without the clock ports' driving cell
-#
-# write_timing_model counts a clock port's driving cell into every arc
-# (about 25 ps), which would hide hold misses at the top. The copy drives
-# every other input as the partition's own constraints do.
-set sdc [read_file $::env(SDC_FILE)]
-set drivers [regsub -all {(set_driving_cell[^\n]*)\[all_inputs\]} $sdc {\1[all_inputs -no_clocks]} sdc]
-if {$drivers == 0} {
-  stage_fail "$::env(SDC_FILE) sets no driving cell on \[all_inputs\]"
-}
 set copy [file join $views mpa_partition.abstract.sdc]
-set stream [open $copy w]
-puts -nonewline $stream $sdc
-close $stream
+abstract_constraints $::env(SDC_FILE) $copy
 read_constraints $copy
 source $::env(SET_RC_TCL)
 if {[grt::have_routes]} {
@@ -56,21 +46,7 @@ if {[grt::have_routes]} {
   estimate_parasitics -placement
 }
 
-# Leave out derates and uncertainty
-#
-# The top applies its own to every arc of the partition, as to any cell, so
-# the model holds nominal delays.
-unset_timing_derate
-set_clock_uncertainty 0 [all_clocks]
-set_clock_latency -source 0 [all_clocks]
-
 # Write the views
-set lib [file join $views mpa_partition_$corner.lib]
-write_timing_model -library_name mpa_partition_$corner -cell_name mpa_partition $lib
-puts "wrote $lib"
-if {$corner eq "slow"} {
-  set lef [file join $views mpa_partition.lef]
-  write_abstract_lef -bloat_occupied_layers $lef
-  puts "wrote $lef"
-}
+set_clock_latency -source 0 [all_clocks]
+write_views mpa_partition $corner $views $copy
 stage_end

@@ -34,6 +34,101 @@ foreach inst [$block getInsts] {
 puts "scan: [plain_flops] plain flops, all in the reset bridges"
 global_connect
 
+# Split the tie cells
+#
+# Synthesis ties all constant pins of the top to a few cells, and one of
+# them drove 77 pins across the die (621 ps of slew). Each tied input gets
+# its own tie cell, which the placer puts beside it.
+foreach setting {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+  lassign $::env($setting) tie_cell tie_port
+  set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+  repair_tie_fanout -separation 0 $tie_library/$tie_cell/$tie_port
+}
+
+# Fence a group of instances into a box in um
+#
+# The box slides along x, away from its wanted centre, until it clears
+# every macro and its halo.
+proc fence_instances {name insts centre_x y1 width height} {
+  set block [ord::get_db_block]
+  set halo $::env(MACRO_HALO)
+  set core [$block getCoreArea]
+  for {set shift 0} {$shift < 200} {incr shift} {
+    foreach x [list [expr {$centre_x + $shift}] [expr {$centre_x - $shift}]] {
+      set x1 [expr {max([ord::dbu_to_microns [$core xMin]], $x - $width / 2.0)}]
+      set x2 [expr {$x1 + $width}]
+      set clear 1
+      foreach macro [block_macros] {
+        set box [$macro getBBox]
+        if {$x1 < [ord::dbu_to_microns [$box xMax]] + $halo && $x2 > [ord::dbu_to_microns [$box xMin]] - $halo &&
+            $y1 < [ord::dbu_to_microns [$box yMax]] + $halo && $y1 + $height > [ord::dbu_to_microns [$box yMin]] - $halo} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+          [ord::microns_to_dbu $x2] [ord::microns_to_dbu [expr {$y1 + $height}]]
+        set group [odb::dbGroup_create $region $name]
+        foreach inst $insts {
+          $group addInst $inst
+        }
+        puts [format "fence: %s, %d instances in %.1f to %.1f by %.1f to %.1f um" $name [llength $insts] \
+          $x1 $x2 $y1 [expr {$y1 + $height}]]
+        return
+      }
+    }
+  }
+  stage_fail "no room for the fence $name"
+}
+
+# Fence each fill register under its partition's fill pins
+#
+# A fill buffer's fill registers drive 256 data pins of its partition every
+# other cycle. Left free, the placer put all four buffers near the return
+# path in the middle, and the long nets from their registers to the pins
+# broke the slew limit. The registers and their clock gate now stand under
+# the pins, and the selected words run to them from the buffer's entries
+# on nets that repair can buffer. Fencing the whole buffer there instead
+# sent the 512-bit beat bus to all four and overflowed global routing
+# beside the third partition's fill pins, where an SRAM takes the room.
+#
+# The core reset bridge's copy for the partition joins the fence. Its
+# port-open register drives the link ports on the north edge and, left
+# free, stood in the thin north strip, where only a reach buffer of the
+# clock tree got to it (port skew 72 ps against 47 ps).
+set partitions [lmap index {0 1 2 3} {$block findInst u_partition$index}]
+set row_bottom [ord::dbu_to_microns [[[lindex $partitions 0] getBBox] yMin]]
+foreach partition $partitions index {0 1 2 3} {
+  set xs {}
+  foreach iterm [$partition getITerms] {
+    if {[string match fill_* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+  set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set pattern [format {^(u_distributor\.g_partition\\?\[%d\\?\]\.u_fill_buffer\.(fill_|u_fill_gate)|u_core_reset_bridge\.g_copy\\?\[%d\\?\]\.u_copy/)} \
+    $index $index]
+  set insts [lmap inst [$block getInsts] {expr {[regexp $pattern [$inst getName]] ? $inst : [continue]}}]
+  set area [instance_area $insts]
+  set height [expr {ceil($area / $::env(FILL_FENCE_DENSITY) / $::env(FILL_FENCE_WIDTH) / 0.27) * 0.27}]
+  fence_instances fill_fence_$index $insts $centre [expr {$row_bottom - 1.08 - $height}] $::env(FILL_FENCE_WIDTH) $height
+}
+
+# Fence the fabric reset bridge beside its tree
+#
+# The fabric bridge has no other registers in the top, so its registers
+# stand together under the east partition's fabric clock pin, which the
+# tree reaches anyway, next to the fab_out gates that its last port-open
+# copy drives.
+set fab_insts [lmap inst [$block getInsts] {
+  expr {[string match "u_fab_reset_bridge.*" [$inst getName]] && [[$inst getMaster] isSequential] ? $inst : [continue]}
+}]
+set box [[[lindex $partitions end] findITerm fab_clk] getBBox]
+fence_instances fab_bridge_fence $fab_insts [ord::dbu_to_microns [$box xMin]] [expr {$row_bottom - 8.1}] 8.0 2.7
+
 # Place globally
 global_placement -routability_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
@@ -44,7 +139,6 @@ write_stage 4_1_global_place.odb
 #
 # They must reach every placeable point within SPARE_REACH and take at least
 # SPARE_AREA_SHARE of the cell area.
-set partitions [lmap index {0 1 2 3} {$block findInst u_partition$index}]
 set logic_area [instance_area [lmap inst [standard_cells] {
   if {[string match TAPCELL* [[$inst getMaster] getName]]} continue
   set inst

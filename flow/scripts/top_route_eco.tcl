@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] top_setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] top_clock.tcl]
 source [file join [file dirname [info script]] ../../scripts/clock_report.tcl]
-stage_start route_eco
-read_top_stage 8_route.odb
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+stage_start $output
+read_top_stage $input.odb
 read_constraints $::env(SDC_FILE)
 set_wires
 set block [ord::get_db_block]
@@ -22,7 +24,7 @@ proc net_pins {net} {
 
 # Read the routed parasitics at each corner
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [level_path 8_route.spef]
+  read_spef -corner $corner [level_path $input.spef]
 }
 read_built_constraints
 report_corner_slack extracted
@@ -81,7 +83,7 @@ foreach clock {core_clk fab_clk} {
     if {$latest <= $tolerance} break
     set count [expr {max(1, round($latest / $step))}]
     for {set index 0} {$index < $count} {incr index} {
-      set buffer [insert_clock_buffer $delay_buffer $root_pins $location clock_${clock}_routed_root_delay_$added]
+      set buffer [insert_clock_buffer $delay_buffer $root_pins $location clock_${clock}_${output}_root_delay_$added]
       set root_pins [$buffer getName]/A
       incr added
     }
@@ -131,15 +133,15 @@ foreach net [$block getNets] {
   }
 }
 puts "route_eco: $changed nets changed, every net routed again"
-global_route -end_incremental -congestion_report_file [level_path reports/route_eco.congestion.rpt]
+global_route -end_incremental -congestion_report_file [level_path reports/$output.congestion.rpt]
 
 # Route the changed nets in detail
 detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
-  -output_drc [level_path reports/route_eco.drc.rpt]
+  -output_drc [level_path reports/$output.drc.rpt]
 set violations [detailed_route_num_drvs]
 puts "route_eco: $violations violations after detailed routing"
-check_antennas -report_file [level_path reports/route_eco.antennas.txt]
-write_stage 8_1_routed.odb
+check_antennas -report_file [level_path reports/$output.antennas.txt]
+write_stage ${output}_routed.odb
 
 # Fill the rows again
 set fillers {}
@@ -155,7 +157,7 @@ if {[catch {check_placement -verbose} result]} {
 }
 global_connect
 check_supplies 0
-write_stage 8_1_route_eco.odb
+write_stage $output.odb
 set cells [standard_cells]
 puts [format "cells: %d, %.1f um2" [llength $cells] [instance_area $cells]]
 stage_end

@@ -206,5 +206,23 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 0
      - 0 (sign-off DRC)
      - 4,252 and 5,789
+   * - `023 <023-partition-pins-scan-enable-tree.rst>`_
+     - partition
+     - sign-off
+     - +1.9 / +18.7
+     - 0
+     - -14.4 ps
+     - 0
+     - 0 (sign-off DRC)
+     - 4,314
+   * - `024 <024-top-grid-and-fences.rst>`_
+     - top, trial
+     - global route
+     - -7.2 / met
+     - -25.7
+     - -26.2 ps
+     - 0
+     - not routed
+     - 6,286
 
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

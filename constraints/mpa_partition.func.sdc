@@ -83,7 +83,12 @@ set_output_delay {*}$core_outside -max 540 $raster_outputs
 set_output_delay {*}$core_outside -min 0 $raster_outputs
 
 # Vertex-launch link
-set_input_delay {*}$core_outside -max 540 [get_ports vtx_ready]
+#
+# vtx_ready loads every register of the vertex port (about 50 enables), and
+# the top, which derates the view's setup value and adds its own buffer and
+# wire, missed 33 ps on it with 540 ps outside (run 024). It gets 600 ps,
+# which leaves the partition 315 ps for its enable tree.
+set_input_delay {*}$core_outside -max 600 [get_ports vtx_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports vtx_ready]
 set vertex_outputs [get_ports {vtx_valid vtx_data[*] vtx_count[*] vtx_last vtx_meshlet_id[*] vtx_draw_id[*]}]
 set_output_delay {*}$core_outside -max 540 $vertex_outputs

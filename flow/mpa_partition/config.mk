@@ -83,7 +83,9 @@ export RESPIN_SPARES = 1
 export SCAN_CHAIN_LENGTH = 500
 
 # Scan enable tree: leaf buffers on 12 um bins of at most 64 pins, branch
-# buffers on 48 um bins, one trunk buffer
+# buffers on 48 um bins, limb buffers on 96 um bins (the block's two
+# halves), one trunk buffer
 export SCAN_ENABLE_LEAF_BIN = 12
 export SCAN_ENABLE_BRANCH_BIN = 48
+export SCAN_ENABLE_LIMB_BIN = 96
 export SCAN_ENABLE_MAX_LOADS = 64

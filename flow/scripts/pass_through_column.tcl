@@ -69,3 +69,42 @@ foreach entry $fab_registers {
 }
 puts [format "pass-through: %d registers in a %.1f um column from %.2f um" [llength $fab_registers] \
   $::env(PASS_THROUGH_COLUMN) [ord::dbu_to_microns $column_left]]
+
+# Put the fab_in port buffers near their pins
+#
+# The fab_in pins lie on the west edge beside the west index buffer, whose
+# M6 the bus crosses. Left to global placement, the port buffers went near
+# the column, up to 107 um from their pins, and the port nets' slews broke
+# the limit once routed (run 023). Each buffer now stands at its pin's
+# height just east of that SRAM's halo and hold buffer band, in three
+# staggered columns 1.5 um apart, so that its port net is about 45 um of
+# straight M6 and its own output drives the rest of the way to the column.
+set west_edge ""
+foreach macro [block_macros] {
+  set box [$macro getBBox]
+  if {$west_edge eq "" || [$box xMin] < [lindex $west_edge 0]} {
+    set west_edge [list [$box xMin] [$box xMax]]
+  }
+}
+set buffer_left [expr {[lindex $west_edge 1] + [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + $::env(HOLD_BUFFER_BAND) + 0.6}]]}]
+set step [ord::microns_to_dbu 1.5]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![string match "fab_in*" [$bterm getName]]} continue
+  set buffer "NULL"
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "NULL"} {
+    stage_fail "[$bterm getName] has no port buffer"
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {$buffer_left + ($moved % 3) * $step}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  incr moved
+}
+if {$moved != [llength [get_ports {fab_in[*]}]]} {
+  stage_fail "moved $moved fab_in port buffers for [llength [get_ports {fab_in[*]}]] ports"
+}
+puts [format "pass-through: %d fab_in port buffers from %.2f um" $moved [ord::dbu_to_microns $buffer_left]]

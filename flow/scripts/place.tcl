@@ -104,16 +104,21 @@ protect_spares
 # now hangs on the port buffer's net. insert_buffer stops on parasitics
 # estimated before the spares went in (EST-0104).
 estimate_parasitics -placement
-build_scan_enable_tree [$scan_enable_net getName] $::env(SCAN_ENABLE_LEAF_BIN) $::env(SCAN_ENABLE_BRANCH_BIN) \
-  $::env(SCAN_ENABLE_MAX_LOADS) BUFx6f_ASAP7_75t_$flavour BUFx12f_ASAP7_75t_$flavour BUFx16f_ASAP7_75t_$flavour
+build_scan_enable_tree [$scan_enable_net getName] [list \
+  [list $::env(SCAN_ENABLE_LEAF_BIN) BUFx6f_ASAP7_75t_$flavour scan_en_leaf] \
+  [list $::env(SCAN_ENABLE_BRANCH_BIN) BUFx12f_ASAP7_75t_$flavour scan_en_branch] \
+  [list $::env(SCAN_ENABLE_LIMB_BIN) BUFx16f_ASAP7_75t_$flavour scan_en_limb]] \
+  $::env(SCAN_ENABLE_MAX_LOADS) BUFx16f_ASAP7_75t_$flavour
 
 # Repair and legalize
 #
 # The resizer leaves a net that case analysis holds constant alone, so
-# scan_en is freed while its tree is buffered.
+# scan_en is freed while its tree is buffered. The margins allow for routed
+# wires longer than the placement's estimate: port nets and scan enable
+# branches that met the limit here read up to 379 ps at sign-off (run 023).
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup without threshold swaps, which would raise the SLVT share

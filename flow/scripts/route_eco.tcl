@@ -83,8 +83,14 @@ set tree_buffer $::env(CTS_BUFFER)_ASAP7_75t_$::env(PRIMARY_VT_TAG)
 proc pin_slew {pin} {
   return [get_property $pin slew_max]
 }
+#
+# Only the first round splits (ECO_CLOCK_SPLIT 1). The second round's hold
+# repair then times the final clock tree on its extracted wires: in run 023
+# the second round split leaves again, with no parasitics on the new nets,
+# and 11 scan links between registers on those leaves missed hold by up to
+# 14.4 ps at sign-off.
 set split 0
-foreach net [get_nets -hierarchical *] {
+foreach net [expr {$::env(ECO_CLOCK_SPLIT) ? [get_nets -hierarchical *] : {}}] {
   if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} continue
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   set slow_registers [lmap pin $loads {expr {[get_property $pin is_register_clock] && [pin_slew $pin] > $::clock_slew ? $pin : [continue]}}]

@@ -5,8 +5,10 @@
 # driving some 80 pins spread over the block, whose slews the routed repair
 # could no longer mend. This tree is planned from the placement instead:
 # a leaf buffer drives the pins of one square bin, a branch buffer drives the
-# leaf buffers of a larger bin, and a trunk buffer at the centre drives the
-# branch buffers. Each buffer stands at the centre of its loads, so that
+# leaf buffers of a larger bin, a limb buffer the branch buffers of a half
+# of the block, and a trunk buffer at the centre drives the limb buffers.
+# With the trunk driving the branches directly (run 023), its one net
+# spanned the block and the farthest branch inputs read 378 ps. Each buffer stands at the centre of its loads, so that
 # every net of the tree stays inside its bin.
 
 # Centre of a pin's instance in um
@@ -60,18 +62,21 @@ proc buffer_groups {groups cell prefix} {
 
 # Build the tree below the scan enable's port buffer net
 #
-# leaf_bin and branch_bin are bin sizes in um, max_loads the most pins a
-# leaf buffer drives. The cells are full master names.
-proc build_scan_enable_tree {net_name leaf_bin branch_bin max_loads leaf_cell branch_cell trunk_cell} {
+# levels is a list of {bin_size cell prefix} from the leaves up: bin sizes in
+# um, full master names. max_loads is the most pins a buffer of any level
+# drives. One trunk buffer of trunk_cell then drives the top level.
+proc build_scan_enable_tree {net_name levels max_loads trunk_cell} {
   set pins [net_loads $net_name]
   if {![llength $pins]} {
     stage_fail "scan enable tree: $net_name has no loads"
   }
-  set leaves [buffer_groups [bin_pins $pins $leaf_bin $max_loads] $leaf_cell scan_en_leaf]
-  set branches [buffer_groups [bin_pins [net_loads $net_name] $branch_bin $max_loads] $branch_cell scan_en_branch]
-  set trunk [buffer_groups [list [lmap pin [net_loads $net_name] {concat [list $pin] [pin_centre $pin]}]] \
-    $trunk_cell scan_en_trunk]
-  puts [format "scan enable tree: %d pins on %d leaf buffers (%.0f um bins), %d branch buffers (%.0f um bins), %d trunk buffer" \
-    [llength $pins] $leaves $leaf_bin $branches $branch_bin $trunk]
-  return $leaves
+  set counts {}
+  foreach level $levels {
+    lassign $level size cell prefix
+    set count [buffer_groups [bin_pins [net_loads $net_name] $size $max_loads] $cell $prefix]
+    lappend counts [format "%d %s (%.0f um bins)" $count $prefix $size]
+  }
+  buffer_groups [list [lmap pin [net_loads $net_name] {concat [list $pin] [pin_centre $pin]}]] \
+    $trunk_cell scan_en_trunk
+  puts "scan enable tree: [llength $pins] pins on [join $counts {, }], 1 scan_en_trunk"
 }

@@ -7,6 +7,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] eco_round.tcl]
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 
@@ -44,7 +45,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner [level_path $input.spef]
 }
 report_corner_slack extracted
-check_electrical extracted
+pass_clean_round $input $output [check_electrical extracted]
 
 
 # Rebuild the global route

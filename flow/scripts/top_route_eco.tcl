@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] top_setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] eco_round.tcl]
 source [file join [file dirname [info script]] top_clock.tcl]
 source [file join [file dirname [info script]] ../../scripts/clock_report.tcl]
 set input $::env(ECO_INPUT)
@@ -28,7 +29,7 @@ foreach corner $::env(CORNERS) {
 }
 read_built_constraints
 report_corner_slack extracted
-check_electrical extracted
+set electrical [check_electrical extracted]
 
 # Take the fill out and rebuild the global route
 #
@@ -63,6 +64,7 @@ set partitions [lsort [lmap inst [block_macros] {
 set views [dict create slow $::env(PARTITION_SLOW_LIB) fast $::env(PARTITION_FAST_LIB)]
 set delay_buffer $::env(DELAY_BUFFER)_ASAP7_75t_$::env(PRIMARY_VT_TAG)
 set tolerance $::env(PARTITION_CLOCK_TOLERANCE)
+set delay_cells 0
 foreach clock {core_clk fab_clk} {
   set insertion [dict map {corner view} $views {view_insertion $view $clock}]
   set port [$block findBTerm $clock]
@@ -90,8 +92,12 @@ foreach clock {core_clk fab_clk} {
   }
   report_partition_clocks $clock $insertion $partitions extracted
   puts "clock tree: $added delay cells in front of the $clock register tree"
+  incr delay_cells $added
 }
 report_corner_slack rebalanced
+if {!$delay_cells} {
+  pass_clean_round $input $output $electrical
+}
 
 # Repair slew and setup with the extracted parasitics
 #

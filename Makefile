@@ -300,6 +300,20 @@ flat-timing: build/pitta_mpa/final.v $(PARTITION_BUILD)/final.odb
 	done; \
 	if [ -n "$$failed" ]; then echo "flat-timing: FAIL in$$failed"; exit 1; fi
 
+# Each link's worst path, timed flat and with the partition's views, in the
+# functional mode at both corners, side by side in build/link_timing
+.PHONY: link-timing
+link-timing: build/pitta_mpa/final.v $(PARTITION_BUILD)/final.odb $(PARTITION_VIEWS_FILES)
+	mkdir -p build/link_timing
+	for corner in slow fast; do \
+	  FLAT_TIMING="func $$corner" sta -no_splash -threads 2 -exit scripts/flat_timing.tcl > build/link_timing/flat_$$corner.txt || true; \
+	  FLAT_TIMING="func $$corner --views" sta -no_splash -threads 2 -exit scripts/flat_timing.tcl > build/link_timing/views_$$corner.txt; \
+	  grep -q "^FLAT TIMING \(PASS\|FAIL\)" build/link_timing/flat_$$corner.txt; \
+	  for kind in flat views; do \
+	    echo "== $$kind, $$corner"; sed -n '/worst path of each link/,/^$$/p' build/link_timing/$${kind}_$$corner.txt; \
+	  done; \
+	done | tee build/link_timing/links.txt
+
 # Full sign-off
 #
 # make signoff rebuilds both levels to GDS from the committed files, runs

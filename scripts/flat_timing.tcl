@@ -5,10 +5,13 @@ fconfigure stdout -buffering line
 # Read the arguments
 #
 # sta and openroad pass no arguments to a script, so they come in the
-# environment: FLAT_TIMING="MODE CORNER [--no-spef]".
+# environment: FLAT_TIMING="MODE CORNER [--no-spef] [--views]". With
+# --views the partitions are timed by their abstract views, as the top's
+# sign-off times them, so that the two can be set side by side link by link.
 proc usage {} {
-  puts "usage: FLAT_TIMING=\"MODE CORNER \[--no-spef\]\" sta -no_splash -threads 2 -exit scripts/flat_timing.tcl"
+  puts "usage: FLAT_TIMING=\"MODE CORNER \[--no-spef\] \[--views\]\" sta -no_splash -threads 2 -exit scripts/flat_timing.tcl"
   puts "  MODE is func or shift, CORNER slow or fast"
+  puts "  --views times the partitions by their Liberty views (FLAT_PARTITION_VIEW, default build/views/mpa_partition_CORNER.lib)"
   puts "  FLAT_TOP_NETLIST, FLAT_PARTITION_NETLIST, FLAT_TOP_SPEF and FLAT_PARTITION_SPEF override the inputs,"
   puts "  where the word CORNER in a SPEF path stands for the corner"
   puts "FLAT TIMING FAIL: no mode and corner given"
@@ -22,10 +25,13 @@ proc fail {message} {
 
 set words [expr {[info exists ::env(FLAT_TIMING)] ? $::env(FLAT_TIMING) : ""}]
 set spef_wanted 1
+set views 0
 set positional {}
 foreach word $words {
   if {$word eq "--no-spef"} {
     set spef_wanted 0
+  } elseif {$word eq "--views"} {
+    set views 1
   } elseif {[string match -* $word]} {
     usage
   } else {
@@ -60,6 +66,10 @@ set top_netlist [input FLAT_TOP_NETLIST build/pitta_mpa/final.v]
 set partition_netlist [input FLAT_PARTITION_NETLIST build/mpa_partition/final.v]
 set top_spef [input FLAT_TOP_SPEF build/pitta_mpa/final.spef]
 set partition_spef [input FLAT_PARTITION_SPEF build/mpa_partition/final.spef]
+set partition_view [input FLAT_PARTITION_VIEW build/views/mpa_partition_CORNER.lib]
+if {$views} {
+  set partition_netlist $partition_view
+}
 set sdc constraints/pitta_mpa.$mode.sdc
 set partitions {u_partition0 u_partition1 u_partition2 u_partition3}
 
@@ -85,7 +95,7 @@ foreach file [concat $libraries [list $top_netlist $partition_netlist $sdc /opt/
   }
 }
 if {$spef_wanted} {
-  foreach file [list $top_spef $partition_spef] {
+  foreach file [expr {$views ? [list $top_spef] : [list $top_spef $partition_spef]}] {
     if {![file exists $file]} {
       lappend missing $file
     }
@@ -128,7 +138,11 @@ foreach library $mended {
   read_liberty $library
 }
 puts "flat timing: read [llength $mended] Liberty files at the $corner corner ($kit_corner)"
-read_verilog $partition_netlist
+if {$views} {
+  read_liberty $partition_view
+} else {
+  read_verilog $partition_netlist
+}
 read_verilog $top_netlist
 if {[catch {link_design pitta_mpa} result]} {
   fail "link_design: $result"
@@ -138,8 +152,8 @@ foreach partition $partitions {
   if {![llength $instance]} {
     fail "the top has no instance $partition"
   }
-  if {[get_property $instance ref_name] ne "mpa_partition" || ![get_property $instance is_hierarchical]} {
-    fail "$partition is not linked to the partition's netlist"
+  if {[get_property $instance ref_name] ne "mpa_partition" || [get_property $instance is_hierarchical] == $views} {
+    fail "$partition is not linked to the partition's [expr {$views ? {view} : {netlist}}]"
   }
 }
 puts "flat timing: linked pitta_mpa from $top_netlist with [llength $partitions] copies of $partition_netlist,\
@@ -165,10 +179,12 @@ proc read_parasitics {file path} {
 }
 if {$spef_wanted} {
   read_parasitics $top_spef ""
-  foreach partition $partitions {
-    read_parasitics $partition_spef $partition
+  if {!$views} {
+    foreach partition $partitions {
+      read_parasitics $partition_spef $partition
+    }
   }
-  puts "flat timing: read $top_spef, and $partition_spef for each partition"
+  puts "flat timing: read $top_spef[expr {$views ? {} : ", and $partition_spef for each partition"}]"
 
   # Check that every driver with a load has parasitics
   #
@@ -303,6 +319,49 @@ foreach {side check} {max setup min hold} {
   }
 }
 
+# Worst path of each link across the partitions' edges
+#
+# Flat, a path crosses the partition's hierarchical pin. Through a view, the
+# path ends at an input pin's check or starts at an output pin's arc.
+# A path's pins come last first, so its start is the last.
+proc link_worst {side pins} {
+  set worst {}
+  foreach direction {input output} {
+    set edge [lmap pin $pins {expr {[get_property $pin direction] eq $direction ? $pin : [continue]}}]
+    if {![llength $edge]} continue
+    set option [expr {!$::views ? "-through" : $direction eq "input" ? "-to" : "-from"}]
+    set paths [find_timing_paths -path_delay $side $option $edge -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} continue
+    set path [lindex $paths 0]
+    set slack [sta::time_sta_ui [$path slack]]
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [$path pin]] [get_full_name [lindex [[$path path] pins] end]]]
+    }
+  }
+  return $worst
+}
+set links {fill {fill_* cfg_*} raster ras_* vertex vtx_* pass-through {fab_in* fab_out*} reset {core_rst_n fab_rst_n}}
+set link_rows {}
+foreach {link patterns} $links {
+  set pins {}
+  foreach partition $partitions {
+    foreach pattern $patterns {
+      lappend pins {*}[get_pins $partition/$pattern]
+    }
+  }
+  foreach {side check} {max setup min hold} {
+    set worst [link_worst $side $pins]
+    lappend link_rows [list $link $check {*}[expr {[llength $worst] ? $worst : {none - -}}]]
+  }
+}
+puts ""
+puts "flat timing: worst path of each link, partitions timed by their [expr {$views ? {views} : {netlists}}]"
+puts [format "%-13s %-6s %10s  %s" link check "slack (ps)" "from -> to"]
+foreach row $link_rows {
+  lassign $row link check slack to from
+  puts [format "%-13s %-6s %10s  %s -> %s" $link $check [expr {[string is double $slack] ? [format %.1f $slack] : $slack}] $from $to]
+}
+
 # Print the table
 puts ""
 puts [format "%-6s %-9s %12s %17s" check paths "worst (ps)" "failing endpoints"]
@@ -312,6 +371,10 @@ foreach row $rows {
 puts ""
 
 # Give the verdict
+if {$views} {
+  puts "FLAT TIMING VIEWS: mode $mode, corner $corner, partitions timed by their views, so not the flat result"
+  exit 0
+}
 if {!$spef_wanted} {
   puts "FLAT TIMING SMOKE: mode $mode, corner $corner, without SPEF and with ideal clocks, so not a sign-off result"
   exit 0

@@ -86,8 +86,17 @@ dict for {sram clock} $sram_clocks {
 #
 # A register placed beside a distant fan-out, or an SRAM hung on a leaf,
 # can lie far from the buffer that clocks it, and its edge then slows past
-# the clock slew limit. Such a sink gets a tree buffer halfway along the
-# wire, which sharpens its edge without making it later.
+# the clock slew limit. Such a sink gets a tree buffer beside its clock pin,
+# driven from the net in front of its leaf buffer, so that it stands in the
+# leaf buffer's place and the sink stays at its siblings' depth. A buffer
+# halfway along the leaf's wire (run 023) added a stage: the SRAMs and the
+# far registers then made the whole late tail, 358 to 388 ps against 356 ps
+# for every other register at the slow corner on this run's tree. A sink
+# behind a clock gate, or on a leaf fed straight from the port, keeps the
+# halfway buffer, since no net in front of its leaf can stand in.
+proc dbu_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set reach [ord::microns_to_dbu $::env(CTS_SINK_REACH)]
 set far_sinks {}
 foreach net [$block getNets] {
@@ -95,35 +104,67 @@ foreach net [$block getNets] {
   set driver "NULL"
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [[$iterm getInst] getBBox]
+      set driver [$iterm getInst]
     }
   }
   if {$driver eq "NULL"} continue
+  set driver_box [$driver getBBox]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
-    set box [[$iterm getInst] getBBox]
-    set distance [expr {abs([$box xMin] + [$box xMax] - [$driver xMin] - [$driver xMax]) / 2 +
-                        abs([$box yMin] + [$box yMax] - [$driver yMin] - [$driver yMax]) / 2}]
-    if {$distance > $reach} {
+    lassign [dbu_centre [$iterm getBBox]] x y
+    lassign [dbu_centre $driver_box] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
       lappend far_sinks [list $iterm $driver]
     }
   }
 }
+set tree_master [[ord::get_db] findMaster $tree_buffer]
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 set index 0
+set stand_ins 0
 foreach far $far_sinks {
   lassign $far iterm driver
   set inst [$iterm getInst]
-  set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-  set box [$iterm getBBox]
-  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax] + [$driver xMin] + [$driver xMax]) / 4}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax] + [$driver yMin] + [$driver yMax]) / 4}]]]
-  insert_buffer -buffer_cell $tree_buffer -load_pins $pin -location $location \
-    -buffer_name clock_reach_$index -net_name clock_reach_net_$index
-  set net [$iterm getNet]
-  $net setSigType CLOCK
-  puts "clock tree: [$net getName] halfway to [$inst getName]"
+  lassign [dbu_centre [$iterm getBBox]] x y
+  set parent "NULL"
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [$parent getBTerms]]} {
+      set parent "NULL"
+    }
+  }
+  if {$parent ne "NULL"} {
+    # Beside the pin, outside a macro's halo
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $halo : [$box xMax] + $halo}]
+    }
+    set buffer [odb::dbInst_create $block $tree_master clock_reach_$index]
+    set net [odb::dbNet_create $block clock_reach_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts "clock tree: [$net getName] from [$parent getName] beside [$inst getName]"
+    incr stand_ins
+  } else {
+    lassign [dbu_centre [$driver getBBox]] driver_x driver_y
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set location [list [ord::dbu_to_microns [expr {round(($x + $driver_x) / 2)}]] \
+      [ord::dbu_to_microns [expr {round(($y + $driver_y) / 2)}]]]
+    insert_buffer -buffer_cell $tree_buffer -load_pins $pin -location $location \
+      -buffer_name clock_reach_$index -net_name clock_reach_net_$index
+    set net [$iterm getNet]
+    $net setSigType CLOCK
+    puts "clock tree: [$net getName] halfway to [$inst getName]"
+  }
   incr index
 }
+global_connect
+puts "clock tree: $index far sinks, $stand_ins of them on a buffer in their leaf buffer's place"
 
 # Legalize the tree buffers
 detailed_placement

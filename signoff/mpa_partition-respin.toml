@@ -50,6 +50,11 @@ input_ns = [0.0, 0.540]
 output_ns = [0.0, 0.540]
 
 [[timing.port]]
+name = ["vtx_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
 name = ["fab_in*", "fab_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.430]

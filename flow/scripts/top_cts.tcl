@@ -50,8 +50,12 @@ foreach sram $srams {
 #
 # A register placed beside a distant fan-out, or an SRAM hung on a leaf,
 # can lie far from the buffer that clocks it, and its edge then slows past
-# the clock slew limit. Such a sink gets a tree buffer halfway along the
-# wire, which sharpens its edge without making it later.
+# the clock slew limit. Such a sink gets a tree buffer beside its clock pin,
+# driven from the net in front of its leaf buffer, so that it keeps its
+# siblings' depth. A buffer halfway along the leaf's wire added a stage and
+# made such sinks the latest of the tree (the partition's run 025). A sink
+# behind a clock gate, or on a leaf fed straight from the port, keeps the
+# halfway buffer.
 set reach [ord::microns_to_dbu $::env(CTS_SINK_REACH)]
 set far_sinks {}
 foreach net [$block getNets] {
@@ -59,29 +63,61 @@ foreach net [$block getNets] {
   set driver "NULL"
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [[$iterm getInst] getBBox]
+      set driver [$iterm getInst]
     }
   }
   if {$driver eq "NULL"} continue
-  lassign [box_centre $driver] driver_x driver_y
+  lassign [box_centre [$driver getBBox]] driver_x driver_y
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
-    lassign [box_centre [[$iterm getInst] getBBox]] x y
+    lassign [box_centre [$iterm getBBox]] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-      lappend far_sinks [list $iterm $driver_x $driver_y]
+      lappend far_sinks [list $iterm $driver]
     }
   }
 }
+set tree_master [[ord::get_db] findMaster $tree_buffer]
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 set index 0
+set stand_ins 0
 foreach far $far_sinks {
-  lassign $far iterm driver_x driver_y
+  lassign $far iterm driver
+  set inst [$iterm getInst]
   lassign [box_centre [$iterm getBBox]] x y
-  set location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+  set parent "NULL"
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [$parent getBTerms]]} {
+      set parent "NULL"
+    }
+  }
   set name clock_reach_$index
-  insert_clock_buffer $tree_buffer "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $location $name
-  puts "clock tree: [[$iterm getInst] getName] gets $name halfway to its driver"
+  if {$parent ne "NULL"} {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $halo : [$box xMax] + $halo}]
+    }
+    set buffer [odb::dbInst_create $block $tree_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "clock tree: [$inst getName] gets $name beside it, from [$parent getName]"
+    incr stand_ins
+  } else {
+    lassign [box_centre [$driver getBBox]] driver_x driver_y
+    set location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+    insert_clock_buffer $tree_buffer "[$inst getName]/[[$iterm getMTerm] getName]" $location $name
+    puts "clock tree: [$inst getName] gets $name halfway to its driver"
+  }
   incr index
 }
+global_connect
+puts "clock tree: $index far sinks, $stand_ins of them on a buffer in their leaf buffer's place"
 
 # Note each register tree's root pins
 #

@@ -188,6 +188,16 @@ check-scan-partition: $(PARTITION_BUILD)/5_scan.odb
 	$(OPENROAD_EXE) -python -no_splash -threads 1 -exit \
 		scripts/check_floorplan.py mpa_partition $(PARTITION_CONFIG) $(PARTITION_BUILD)/5_scan.odb
 
+# Floorplan and scan checks on the routed databases
+.PHONY: check-floorplan-routed
+check-floorplan-routed: $(PARTITION_BUILD)/final.odb build/pitta_mpa/final.odb
+	failed=""; \
+	$(OPENROAD_EXE) -python -no_splash -threads 1 -exit scripts/check_floorplan.py \
+		mpa_partition $(PARTITION_CONFIG) $(PARTITION_BUILD)/final.odb || failed="$$failed mpa_partition"; \
+	$(OPENROAD_EXE) -python -no_splash -threads 1 -exit scripts/check_floorplan.py \
+		pitta_mpa $(TOP_BACKEND) build/pitta_mpa/final.odb || failed="$$failed pitta_mpa"; \
+	if [ -n "$$failed" ]; then echo "check-floorplan-routed: FAIL in$$failed"; exit 1; fi
+
 # Skew and insertion delay of the routed partition at every corner
 clock-report-partition: $(PARTITION_BUILD)/final.odb
 	$(call openroad_stage,$(PARTITION_BACKEND),$(PARTITION_BUILD),scripts/clock_report.tcl,clock_report) \
@@ -320,7 +330,7 @@ link-timing: build/pitta_mpa/final.v $(PARTITION_BUILD)/final.odb $(PARTITION_VI
 # every check of the signoff command at both levels, and the project's own
 # scripts. Each step runs even when an earlier one fails, and the run fails
 # if any did. It takes hours and runs outside CI.
-SIGNOFF_STEPS = signoff-partition signoff-top check-scan-partition check-floorplan-top clock-report-partition \
+SIGNOFF_STEPS = signoff-partition signoff-top check-floorplan-routed clock-report-partition \
 	scan-shift-partition scan-shift-top flat-timing fourstate reset-pulse
 
 .PHONY: signoff signoff-partition signoff-top

@@ -397,13 +397,26 @@ def box_level(box):
     return via.getTopLayer().getRoutingLevel()
 
 
+def wire_levels(wire):
+    """Routing levels that a net's wire uses, from its opcodes."""
+    tech = db.getTech()
+    for index in range(wire.length()):
+        code = wire.getOpcode(index) & 0x1F
+        if code in (0, 1, 13):
+            yield odb.dbTechLayer.getTechLayer(tech, wire.getData(index)).getRoutingLevel()
+        elif code == 7:
+            yield odb.dbVia.getVia(block, wire.getData(index)).getTopLayer().getRoutingLevel()
+        elif code == 8:
+            yield odb.dbTechVia.getTechVia(tech, wire.getData(index)).getTopLayer().getRoutingLevel()
+
+
 high_wires = 0
 for net in block.getNets():
     for swire in net.getSWires():
         high_wires += sum(1 for box in swire.getWires() if box_level(box) > top)
     wire = net.getWire()
     if wire:
-        high_wires += sum(1 for shape in wire.getShapes() if shape.getTechLayer() and shape.getTechLayer().getRoutingLevel() > top)
+        high_wires += sum(1 for level in wire_levels(wire) if level > top)
 figure("wire layers", f"{high_wires} shapes above {targets['top_layer']}", high_wires == 0, f"M1 to {targets['top_layer']}")
 
 # Spare groups

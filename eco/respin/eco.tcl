@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] ../../flow/scripts/common.tcl]
 source [file join [file dirname [info script]] ../../flow/scripts/backend.tcl]
+source [file join [file dirname [info script]] placement.tcl]
 stage_start respin_eco
 set base_database $::env(ECO_BASE)
 read_corner_libraries
@@ -77,17 +78,6 @@ proc new_net {name} {
 }
 
 # Record the placement
-#
-# Every instance, fill and taps included, must keep its master, place,
-# orientation and status.
-proc placement_record {} {
-  set record [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set record [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
-      [$inst getOrient] [$inst getPlacementStatus]]
-  }
-  return $record
-}
 set base_placement [placement_record]
 puts "placement: [dict size $base_placement] instances recorded"
 
@@ -263,13 +253,6 @@ proc clock_root {net} {
   }
   return [[lindex [$net getBTerms] 0] getName]
 }
-
-# Start the incremental global route
-#
-# The router follows every connection made from here on, and routes the
-# touched nets again at the end.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-global_route -start_incremental
 
 # Find the credit threshold compare
 #
@@ -726,157 +709,30 @@ foreach {leaves value} $settings {
 }
 puts "keep-all register: the new input logic holds as before and loads the descriptor bit or the replay bit"
 
-# Check that no cell changed
-proc check_placement_unchanged {label} {
-  set now [placement_record]
-  set changed {}
-  dict for {name place} $::base_placement {
-    if {![dict exists $now $name]} {
-      lappend changed "$name removed"
-    } elseif {[dict get $now $name] ne $place} {
-      lappend changed "$name [dict get $now $name], was $place"
-    }
-  }
-  dict for {name place} $now {
-    if {![dict exists $::base_placement $name]} {
-      lappend changed "$name added"
-    }
-  }
-  if {[llength $changed]} {
-    puts [join [lrange $changed 0 20] "\n"]
-    stage_fail "$label: [llength $changed] instances added, removed, moved or changed"
-  }
-  puts "placement $label: all [dict size $now] instances as in the base"
-}
+# Check the placement
 check_placement_unchanged "after the edits"
 puts "edits: $changed_pins pins on [dict size $touched_nets] nets"
 
-# Add the nets that lost pin access in an earlier attempt
+# Write the patched design for routing
 #
-# The router can stop on a pin of an untouched net that finds no access
-# point beside the routed wires (DRT-1231). That net is listed here, and its
-# wires go too, so that the next attempt routes it afresh.
-set access_list [level_path reports/respin_eco.access_nets.txt]
-if {[file exists $access_list]} {
-  foreach name [split [string trim [read_file $access_list]] "\n"] {
-    set net [$block findNet $name]
-    if {$name eq "" || $net eq "NULL"} continue
-    dict set touched_nets $name $net
-    puts "route: $name lost pin access in an earlier attempt"
-  }
-}
-
-# Route the touched nets again
-#
-# Their old wires go. The routing layers are M2 to M6, as in the base, so
-# the router reaches the cells' M1 pins through V1 and draws nothing on M1.
+# Routed here, the router also re-landed untouched nets' pins beside the
+# changed ones, which changed M1 (run 017). The touched nets are routed in a
+# session of their own instead, in which every other net's wiring is held
+# as special wiring (eco/respin/route_held.tcl).
 dict for {name net} $touched_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  puts "route: $name wires removed"
 }
-global_route -end_incremental -congestion_report_file [level_path reports/respin_eco.congestion.rpt]
-utl::teeStringBegin
-set route_failed [catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
-  -output_drc [level_path reports/respin_eco.drc.rpt]} result]
-set route_log [utl::teeStringEnd]
-if {$route_failed} {
-  if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $route_log match inst_name pin]} {
-    stage_fail "detailed_route: $result"
-  }
-  set inst [$block findInst [string map {\\ {}} $inst_name]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst $inst_name]
-  }
-  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
-    stage_fail "detailed_route: pin $inst_name/$pin has no access point and no net was found for it"
-  }
-  set stream [open $access_list a]
-  puts $stream [[[$inst findITerm $pin] getNet] getName]
-  close $stream
-  puts "RETRY: pin $inst_name/$pin has no access point, so its net goes into $access_list"
-  stage_fail "detailed_route stopped at pin $inst_name/$pin without an access point; run the ECO again"
-}
-set violations [detailed_route_num_drvs]
-puts "route: $violations violations after detailed routing"
-if {$violations} {
-  stage_fail "$violations routing violations, see [level_path reports/respin_eco.drc.rpt]"
-}
-set antenna_violations [check_antennas -report_file [level_path reports/respin_eco.antennas.txt]]
-puts "route: $antenna_violations antenna violations"
-
-# Check the cells and fill
-#
-# The fill stays as the base placed it, since no cell moves.
-check_placement_unchanged "after routing"
-if {[catch {check_placement -verbose} result]} {
-  stage_fail "check_placement: $result"
-}
-check_supplies 0
-
-# Write the database, DEF and netlist
-write_stage final.odb
-write_def [level_path final.def]
-write_verilog [level_path final.v] -remove_cells [physical_only_masters]
-puts "wrote [level_path final.def] and [level_path final.v]"
-
-# Stream the GDS
-#
-# The KLayout technology names its LEF files relative to the DEF's folder,
-# so it is written beside the DEF.
-set lyt [level_path klayout.lyt]
-exec $::env(PYTHON_EXE) $::env(UTILS_DIR)/generate_klayout_tech.py \
-  --template $::env(KLAYOUT_TECH_FILE) --output $lyt \
-  --lef-files $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) \
-  --reference-dir $::env(LEVEL_BUILD)
-set stream_log [level_path reports/respin_eco.stream.log]
-if {[catch {exec klayout -zz -rd design_name=$::env(DESIGN_NAME) -rd in_def=[level_path final.def] \
-      -rd in_files=$::env(GDS_FILES) -rd seal_file= -rd out_file=[level_path final.gds] \
-      -rd tech_file=$lyt -rd layer_map= -r $::env(UTILS_DIR)/def2stream.py >& $stream_log} result]} {
-  puts [read_file $stream_log]
-  stage_fail "GDS streaming failed: $result"
-}
-puts "wrote [level_path final.gds]"
-
-# Extract the parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [level_path final.spef]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [level_path final.spef]
-}
-puts "wrote [level_path final.spef]"
-
-# Report the changed paths
-#
-# The worst path through each changed net is reported at each corner, and
-# a negative slack on any of them fails the ECO.
-report_corner_slack respin
-set failing_paths 0
-foreach {label net} [list "replay-all capture" $replay_bit "replay-all OR" $new_descriptor \
-    "keep-all input" $keep_all_data "credit threshold" $compare_output] {
-  foreach corner $::env(CORNERS) {
-    set slacks {}
-    foreach delay {max min} {
-      set path [lindex [find_timing_paths -through [get_nets [$net getName]] -path_delay $delay -corner $corner] 0]
-      if {$path eq ""} {
-        stage_fail "no timed path through [$net getName]"
-      }
-      lappend slacks [get_property $path slack]
-    }
-    puts [format "slack %-18s %-5s setup %7.1f ps, hold %7.1f ps (net %s)" $label $corner {*}$slacks [$net getName]]
-    if {[tcl::mathfunc::min {*}$slacks] < 0} {
-      incr failing_paths
-    }
-  }
-}
-check_electrical respin
-if {$failing_paths} {
-  stage_fail "$failing_paths changed paths miss setup or hold"
-}
-if {$antenna_violations} {
-  stage_fail "$antenna_violations antenna violations, see [level_path reports/respin_eco.antennas.txt]"
-}
+write_def [level_path patched.def]
+set stream [open [level_path touched_nets.txt] w]
+puts $stream [join [lsort [dict keys $touched_nets]] "\n"]
+close $stream
+set stream [open [level_path respin_changes.tcl] w]
+puts $stream [list set base_placement $base_placement]
+puts $stream [list set changed_paths [list "replay-all capture" [$replay_bit getName] "replay-all OR" [$new_descriptor getName] \
+  "keep-all input" [$keep_all_data getName] "credit threshold" [$compare_output getName]]]
+close $stream
+puts "wrote [level_path patched.def], [dict size $touched_nets] nets to route in [level_path touched_nets.txt]"
 stage_end

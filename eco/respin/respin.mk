@@ -50,27 +50,37 @@ $(RESPIN_BUILD)/1_synth.v: $(RESPIN_BUILD)/synth.key $(RESPIN_BUILD)/rtl/patched
 	cp $(RESPIN_BUILD)/orfs/reports/asap7/mpa_partition/base/synth_stat.txt $(RESPIN_BUILD)/1_synth_stat.txt
 
 # Run the ECO on the base database
-$(RESPIN_BUILD)/eco.key: FORCE
-	@$(call respin_need,$(RESPIN_BASE_FILES),make final-partition builds it)
-	@$(call content_key,,$(RESPIN_BASE_FILES) eco/respin/eco.tcl $(PARTITION_BACKEND_COMMON) $(partition_SDC))
-
 #
-# A run that stops on a pin without an access point has listed that pin's
-# net for rerouting, and runs again, at most three times in all.
-RESPIN_ECO_LOG = $(RESPIN_BUILD)/orfs/logs/asap7/mpa_partition/base/respin_eco.log
+# eco.tcl makes the edits and writes the patched DEF with the touched nets
+# unrouted. hold_nets.py turns every other net's wiring into special wiring,
+# route_held.tcl routes the touched nets around it, and the routed nets are
+# spliced back into the patched DEF. compare_wires.py then shows every
+# untouched net's wiring as in the base, and eco_finish.tcl checks and
+# writes the respin.
+RESPIN_SCRIPTS = eco/respin/eco.tcl eco/respin/placement.tcl eco/respin/route_held.tcl eco/respin/eco_finish.tcl \
+	eco/respin/hold_nets.py eco/respin/compare_wires.py
+RESPIN_LEFS = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(PARTITION_BACKEND)) \
+	PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(abspath $(PARTITION_BUILD))/orfs print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS 2>/dev/null \
+	| sed -n "s/^[A-Z_]*: //p")
+
+$(RESPIN_BUILD)/eco.key: FORCE
+	@$(call respin_need,$(RESPIN_BASE_FILES) $(PARTITION_BUILD)/final.def,make final-partition builds it)
+	@$(call content_key,,$(RESPIN_BASE_FILES) $(RESPIN_SCRIPTS) $(PARTITION_BACKEND_COMMON) $(partition_SDC))
 
 $(RESPIN_BUILD)/final.odb: $(RESPIN_BUILD)/eco.key
-	@echo "respin ECO: eco/respin/eco.tcl on $(PARTITION_BUILD)/final.odb, log in $(RESPIN_ECO_LOG)"
+	@echo "respin ECO: eco/respin/eco.tcl on $(PARTITION_BUILD)/final.odb, logs in $(RESPIN_BUILD)/orfs/logs"
 	rm -f $(RESPIN_FILES)
-	for attempt in 1 2 3; do \
-	  if $(call openroad_stage,$(PARTITION_BACKEND),$(RESPIN_BUILD),eco/respin/eco.tcl,respin_eco) \
-	      ECO_BASE=$(abspath $(PARTITION_BUILD)/final.odb); then \
-	    exit 0; \
-	  fi; \
-	  grep -q "^RETRY:" $(RESPIN_ECO_LOG) || exit 1; \
-	  echo "respin ECO: attempt $$attempt stopped on a pin without an access point"; \
-	done; \
-	exit 1
+	$(call openroad_stage,$(PARTITION_BACKEND),$(RESPIN_BUILD),eco/respin/eco.tcl,respin_eco) \
+		ECO_BASE=$(abspath $(PARTITION_BUILD)/final.odb)
+	python3 eco/respin/hold_nets.py hold $(RESPIN_BUILD)/patched.def $(RESPIN_LEFS) \
+		--route $(RESPIN_BUILD)/touched_nets.txt --out $(RESPIN_BUILD)/held.def
+	$(call openroad_stage,$(PARTITION_BACKEND),$(RESPIN_BUILD),eco/respin/route_held.tcl,respin_route)
+	python3 eco/respin/hold_nets.py splice $(RESPIN_BUILD)/patched.def $(RESPIN_BUILD)/routed.def \
+		--route $(RESPIN_BUILD)/touched_nets.txt --out $(RESPIN_BUILD)/spliced.def
+	$(OPENROAD_EXE) -python -no_splash -exit eco/respin/compare_wires.py $(PARTITION_BUILD)/final.def \
+		$(RESPIN_BUILD)/spliced.def --lef $(RESPIN_LEFS) --skip $(RESPIN_BUILD)/touched_nets.txt \
+		| tee $(RESPIN_BUILD)/compare_wires.txt
+	$(call openroad_stage,$(PARTITION_BACKEND),$(RESPIN_BUILD),eco/respin/eco_finish.tcl,respin_finish)
 
 $(filter-out %.odb,$(RESPIN_FILES)): $(RESPIN_BUILD)/final.odb
 

@@ -225,4 +225,14 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - not routed
      - 6,286
 
+   * - `025 <025-partition-rebuild-tree-and-pins.rst>`_
+     - partition
+     - first routed repair round (stopped, DRT-1231)
+     - -14.0 (extracted, before repair)
+     - -34.5
+     - +4.3 ps
+     - 0
+     - 0
+     - 4,282
+
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

@@ -150,22 +150,22 @@ $(PARTITION_BUILD)/8_route.odb: $(PARTITION_BUILD)/route.key
 	$(call openroad_stage,$(PARTITION_BACKEND),$(PARTITION_BUILD),flow/scripts/detail_route.tcl,8_route)
 
 $(PARTITION_BUILD)/route_eco.key: $(PARTITION_BUILD)/8_route.odb FORCE
-	@$(call content_key,,$(PARTITION_BUILD)/8_route.odb flow/scripts/extract_routed.tcl flow/scripts/route_eco.tcl flow/scripts/eco_round.tcl $(PARTITION_BACKEND_COMMON) $(partition_SDC))
+	@$(call content_key,,$(PARTITION_BUILD)/8_route.odb flow/scripts/extract_routed.tcl flow/scripts/route_eco.tcl flow/scripts/eco_round.tcl flow/scripts/eco_reroute.tcl $(PARTITION_BACKEND_COMMON) $(partition_SDC))
 
 $(PARTITION_BUILD)/8_1_route_eco.odb: $(PARTITION_BUILD)/route_eco.key
 	@echo "routed repair mpa_partition, first round: log in $(PARTITION_BUILD)/orfs/logs"
 	$(call openroad_stage,$(PARTITION_BACKEND),$(PARTITION_BUILD),flow/scripts/extract_routed.tcl,8_0_extract)
 	$(call openroad_stage,$(PARTITION_BACKEND),$(PARTITION_BUILD),flow/scripts/route_eco.tcl,8_1_route_eco) \
-		ECO_INPUT=8_route ECO_OUTPUT=8_1_route_eco ECO_CLOCK_SPLIT=1
+		ECO_INPUT=8_route ECO_OUTPUT=8_1_route_eco ECO_CLOCK_SPLIT=1 ECO_NEIGHBOUR_UM=0.2
 
 # A second round times the first one's changes with their routed wires
 $(PARTITION_BUILD)/route_eco_2.key: $(PARTITION_BUILD)/8_1_route_eco.odb FORCE
-	@$(call content_key,,$(PARTITION_BUILD)/8_1_route_eco.odb $(PARTITION_BUILD)/8_1_route_eco.spef flow/scripts/route_eco.tcl flow/scripts/eco_round.tcl $(PARTITION_BACKEND_COMMON) $(partition_SDC))
+	@$(call content_key,,$(PARTITION_BUILD)/8_1_route_eco.odb $(PARTITION_BUILD)/8_1_route_eco.spef flow/scripts/route_eco.tcl flow/scripts/eco_round.tcl flow/scripts/eco_reroute.tcl $(PARTITION_BACKEND_COMMON) $(partition_SDC))
 
 $(PARTITION_BUILD)/8_2_route_eco.odb: $(PARTITION_BUILD)/route_eco_2.key
 	@echo "routed repair mpa_partition, second round: log in $(PARTITION_BUILD)/orfs/logs"
 	$(call openroad_stage,$(PARTITION_BACKEND),$(PARTITION_BUILD),flow/scripts/route_eco.tcl,8_2_route_eco) \
-		ECO_INPUT=8_1_route_eco ECO_OUTPUT=8_2_route_eco ECO_CLOCK_SPLIT=0
+		ECO_INPUT=8_1_route_eco ECO_OUTPUT=8_2_route_eco ECO_CLOCK_SPLIT=0 ECO_NEIGHBOUR_UM=0.2
 
 $(PARTITION_BUILD)/final.key: $(PARTITION_BUILD)/8_2_route_eco.odb FORCE
 	@$(call content_key,,$(PARTITION_BUILD)/8_2_route_eco.odb flow/scripts/final.tcl scripts/clock_report.tcl $(PARTITION_BACKEND_COMMON) $(partition_SDC))

@@ -8,6 +8,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] eco_round.tcl]
+source [file join [file dirname [info script]] eco_reroute.tcl]
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 
@@ -30,12 +31,19 @@ unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 set_wires
 set block [ord::get_db_block]
 
-# Pins of a net, with the masters and places of their instances
+# A master's footprint: its name without the threshold voltage, since the
+# kit's three threshold variants of a cell share every shape above the
+# implant layers
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] {}]
+}
+
+# Pins of a net, with the footprints and places of their instances
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint [$inst getMaster]] [$inst getLocation]]
   }
   return [lsort $pins]
 }
@@ -62,6 +70,10 @@ global_route -congestion_iterations 100
 set before [dict create]
 foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation]]
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -159,27 +171,59 @@ if {[catch {check_placement -verbose} result]} {
   stage_fail "check_placement after repair: $result"
 }
 
-# Remove the wires of every changed net
+# Remove the wires of every changed net and of the nets beside it
 #
 # A net whose pins or cells changed or moved is routed again, split clock
-# leaves included. New nets have no wires yet.
-set changed 0
+# leaves included; a threshold voltage swap keeps every shape, so it changes
+# no net. New nets have no wires yet. The nets whose wires on M1 and M2 come
+# within ECO_NEIGHBOUR_UM of a changed net's pin or of a new, moved or
+# resized cell are routed again too (eco_reroute.tcl).
+set ::eco_top_level 2
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] &&
+      [dict get $cells_before $name] eq [list [footprint [$inst getMaster]] [$inst getLocation]]} continue
+  lappend touched $inst
+}
+set changed_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    lappend changed_nets $net
+  }
+}
+set neighbours [eco_neighbour_nets $block $changed_nets $touched $::env(ECO_NEIGHBOUR_UM)]
+foreach net [concat $changed_nets [lmap name $neighbours {$block findNet $name}]] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr changed
 }
-puts "route_eco: $changed nets changed"
+set changed [llength $changed_nets]
+puts "route_eco: $changed nets changed, [llength $neighbours] nets beside them and [llength $touched] new, moved or resized cells routed again"
 global_route -end_incremental -congestion_report_file [level_path reports/$output.congestion.rpt]
 
 # Route the changed nets in detail
-detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
-  -output_drc [level_path reports/$output.drc.rpt]
+#
+# Should the router still stop on a pin without access point, every signal
+# wire is removed and the whole block is routed again from its global route,
+# as the top's round does.
+if {[catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
+               -output_drc [level_path reports/$output.drc.rpt]} result]} {
+  puts "route_eco: detailed routing stopped ($result); every net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -congestion_iterations 100
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
+    -output_drc [level_path reports/$output.drc.rpt]
+}
 set violations [detailed_route_num_drvs]
 puts "route_eco: $violations violations after detailed routing"
 check_antennas -report_file [level_path reports/$output.antennas.txt]

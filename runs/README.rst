@@ -235,4 +235,13 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 0
      - 4,282
 
+   * - `026 <026-partition-repair-round-reroute.rst>`_
+     - partition
+     - first routed repair round (stopped: DRT-1231, then 2,536 violations in a full reroute)
+     - -121.6 (extracted, after the failed round)
+     - -1,313.8
+     - -4.4 ps
+     - 0
+     - 2,536
+     - 4,287
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

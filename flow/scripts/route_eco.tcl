@@ -207,25 +207,20 @@ global_route -end_incremental -congestion_report_file [level_path reports/$outpu
 
 # Route the changed nets in detail
 #
-# Should the router still stop on a pin without access point, every signal
-# wire is removed and the whole block is routed again from its global route,
-# as the top's round does.
+# The round fails when the router stops or leaves a violation. In run 026 a
+# fallback that removed every wire and routed the whole block again in the
+# same session, after the router had stopped on DRT-1231, still had 2,536
+# violations after 64 iterations, where the block's own detailed route had
+# reached 0.
 if {[catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
                -output_drc [level_path reports/$output.drc.rpt]} result]} {
-  puts "route_eco: detailed routing stopped ($result); every net is routed again"
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -congestion_iterations 100
-  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
-    -output_drc [level_path reports/$output.drc.rpt]
+  stage_fail "detailed routing of the changed nets stopped: $result"
 }
 set violations [detailed_route_num_drvs]
 puts "route_eco: $violations violations after detailed routing"
+if {$violations > 0} {
+  stage_fail "$violations routing violations left, see [level_path reports/$output.drc.rpt]"
+}
 check_antennas -report_file [level_path reports/$output.antennas.txt]
 global_connect
 

@@ -18,6 +18,9 @@ detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
   -output_drc [level_path reports/route.drc.rpt] -drc_report_iter_step 10
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
+if {$violations > 0} {
+  stage_fail "$violations routing violations left after detailed routing"
+}
 
 # Save the routed database ahead of fill
 #

@@ -146,6 +146,9 @@ detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
   -output_drc [level_path reports/$output.drc.rpt]
 set violations [detailed_route_num_drvs]
 puts "route_eco: $violations violations after detailed routing"
+if {$violations > 0} {
+  stage_fail "$violations routing violations left after detailed routing"
+}
 check_antennas -report_file [level_path reports/$output.antennas.txt]
 write_stage ${output}_routed.odb
 

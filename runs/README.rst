@@ -244,4 +244,23 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 0
      - 2,536
      - 4,287
+   * - `027 <027-partition-repair-round-pin-neighbours.rst>`_
+     - partition
+     - first routed repair round (stopped, DRT-1231)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,773 after two iterations
+     - not recorded
+
+   * - `028 <028-top-trial-on-routed-partition-views.rst>`_
+     - top, trial on provisional views
+     - global route
+     - +11.5 / +20.3
+     - 0
+     - -5.3 ps
+     - 0
+     - not routed
+     - not recorded
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

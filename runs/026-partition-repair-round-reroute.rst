@@ -17,7 +17,7 @@ It stopped on the same pin as run 025. The script then removed every signal wire
 Cause
 -----
 
-The stopping pin's cell and its neighbours are untouched: a debug copy of the round, stopped before routing, listed the 70 new, moved or resized cells, and none stands within 2 um of the flop. What changed is the flop's SI net ``_02762_``, whose other end got a hold buffer: its wire was removed while the wires of 33 other nets on M1 and M2 within 0.3 um of the SI pin were kept, and those close the pin in. A rule around changed cells cannot find these; a rule around the pins of changed nets does.
+The stopping pin's cell and its neighbours are untouched: a debug copy of the round, stopped before routing, listed the 70 new, moved or resized cells, and none stands within 2 um of the flop. What changed is the flop's SI net ``_02762_``, whose other end got a hold buffer: its wire was removed while the wires of 33 other nets on M1 and M2 within 0.3 um of the SI pin were kept, which was taken to close the pin in. A rule around changed cells cannot find these; a rule around the pins of changed nets does. Run 027 removed those wires too and stopped on the same pin, so this cause does not hold; see that record.
 
 Changes that came out of it
 ---------------------------

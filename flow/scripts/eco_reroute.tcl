@@ -1,12 +1,12 @@
 # Nets that a routed repair round routes again beside its changes
 #
-# A round that routes only its changed nets keeps every other wire, and
-# those wires can close in the pins of the changed nets: run 025's first
-# round stopped with DRT-1231 (no access point) on a scan flop's SI pin,
-# whose net had a new hold buffer at its other end while the wires of its
-# neighbours were kept. The nets returned here are the ones whose wires on
-# M1 to M3, or whose vias up to V2, come within margin of a pin of a changed
-# net or of a new, moved or resized cell.
+# A round that routes only its changed nets keeps every other wire, and the
+# kept wires leave the rerouted nets little room at their pins. The nets
+# returned here are the ones whose wires on M1 up to the layer
+# eco_top_level (M2 in route_eco.tcl), or whose vias up to it, come within
+# margin of a pin of a changed net or of a new, moved or resized cell. In
+# run 027 this did not remove the DRT-1231 stop (a scan flop's SI pin with
+# no access point) that runs 025 and 026 met on the same pin.
 
 # Boxes in database units, on a grid of cells bin wide, as a dict from
 # "column,row" to the boxes that reach into that grid cell

@@ -26,4 +26,4 @@ Changes that came out of it
 - A threshold voltage swap no longer counts as a change, since the kit's three variants of a cell share every shape above the implants.
 - The round fails when the router stops or leaves a violation, instead of routing the block again in the same session and writing what it got. The top's detailed route and routed repair now fail on a violation too. The partition's own detailed route (``detail_route.tcl``) still only reports its count, since a change there would rebuild the partition's route; the sign-off run's DRC check catches a violation it leaves.
 
-The round with these changes was started after this record was written; its result is in run 027 when it exists.
+The round with these changes is run 027.

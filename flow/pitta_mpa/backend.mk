@@ -20,8 +20,8 @@ export CORNERS = slow fast
 # their driver get a buffer of their own.
 export CTS_BUFFER = BUFx12f
 export CTS_WIRE_LAYER = M5
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 40
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 25
 export CTS_SINK_REACH = 35
 export PARTITION_CLOCK_SPACING = 60
 export PARTITION_CLOCK_TOLERANCE = 12

@@ -24,4 +24,4 @@ mpa_partition-respin,power_mw,30.9104
 mpa_partition-respin,setup_slack_ns,0.010248
 mpa_partition-respin,synth_cells,24584
 mpa_partition-respin,timed_endpoints,23332
-mpa_partition-respin,wire_length_um,337680
+mpa_partition-respin,wire_length_um,337682

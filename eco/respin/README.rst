@@ -89,8 +89,10 @@ The touched nets are routed on M2 to M6, as in the base, in a session of their o
 1. ``eco.tcl`` removes the wires of the touched nets and writes ``patched.def``. Every V1 via that those wires held on a pin stays on that pin, in whatever net the pin is now, and is listed in ``landings.txt``. A spare output's landing net that the edits leave without a pin is removed and listed in ``removed_nets.txt``.
 2. ``hold_nets.py hold`` turns the wiring of every other net into special wiring, and the M2 enclosure of each kept via into a block pin of its net (``respin_landing_N``).
 3. ``route_held.tcl`` routes the touched nets. The router reaches each landed pin on M2 through its block pin, so it sets no V1 via and draws nothing on M1.
-4. ``hold_nets.py splice`` puts the routed wires and the kept vias into ``patched.def``, and ``compare_wires.py`` checks that every other net's wiring is as in the base.
-5. ``eco_finish.tcl`` checks the placement and antennas and writes the respin.
+4. ``hold_nets.py splice`` puts the routed wires and the kept vias into ``patched.def``.
+5. ``respin_check.tcl`` runs the router's checker on ``spliced.def`` around each touched net, with every net regular again, and lists each marker on a touched net in ``respin_markers.txt``. The held session's router skips the corner spacing rule against special wiring, so its own count of 0 missed two M3 corner markers beside ``_01654_``. Each listed marker becomes an obstruction on its layer, 50 nm larger on every side, and steps 3 to 5 run again, four rounds at most. On run 031's respin one round of keep-outs left 0 markers on touched nets.
+6. ``compare_wires.py`` checks that every other net's wiring is as in the base.
+7. ``eco_finish.tcl`` checks the placement and antennas and writes the respin.
 
 A pin that the router lands afresh gets its V1 via wherever its pin access now puts it. That access changes with the nets held around the cell, so the via moves even on pins that stay on their net (see the trial below). A spare output that is open in the base has no via to keep. The partition flow's ``spare_landings`` stage (``flow/scripts/spare_landings.tcl``), which runs after the routed repair rounds, therefore gives every open spare output a V1 via and an M2 patch on a net of its own (``INSTANCE_PIN_landing``). Inputs need nothing, since each already has a V1 via on its group's tie net, and pins with an M2 shape, such as the scan flop's D, need no via. In a base with landings, ``eco.tcl`` takes no spare whose output is still open.
 

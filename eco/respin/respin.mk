@@ -56,9 +56,12 @@ $(RESPIN_BUILD)/1_synth.v: $(RESPIN_BUILD)/synth.key $(RESPIN_BUILD)/rtl/patched
 # turns every other net's wiring into special wiring and each landing into
 # a block pin on M2, route_held.tcl routes the touched nets around them, and
 # the routed nets are spliced back into the patched DEF with their landings.
+# respin_check.tcl then checks the touched nets with every net regular, since
+# the held session's router skips some rules against special wiring. Each
+# marker on a touched net becomes a keep-out for the next routing round.
 # compare_wires.py then shows every untouched net's wiring as in the base,
 # and eco_finish.tcl checks and writes the respin.
-RESPIN_SCRIPTS = flow/scripts/pin_shapes.tcl eco/respin/eco.tcl eco/respin/placement.tcl eco/respin/route_held.tcl eco/respin/eco_finish.tcl \
+RESPIN_SCRIPTS = flow/scripts/pin_shapes.tcl eco/respin/eco.tcl eco/respin/placement.tcl eco/respin/route_held.tcl eco/respin/respin_check.tcl eco/respin/eco_finish.tcl \
 	eco/respin/hold_nets.py eco/respin/compare_wires.py
 RESPIN_LEFS = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(PARTITION_BACKEND)) \
 	PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(abspath $(PARTITION_BUILD))/orfs print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS 2>/dev/null \
@@ -75,9 +78,24 @@ $(RESPIN_BUILD)/final.odb: $(RESPIN_BUILD)/eco.key
 		ECO_BASE=$(abspath $(PARTITION_BUILD)/final.odb)
 	python3 eco/respin/hold_nets.py hold $(RESPIN_BUILD)/patched.def $(RESPIN_LEFS) \
 		--route $(RESPIN_BUILD)/touched_nets.txt --landings $(RESPIN_BUILD)/landings.txt --out $(RESPIN_BUILD)/held.def
-	$(call openroad_stage,$(PARTITION_BACKEND),$(RESPIN_BUILD),eco/respin/route_held.tcl,respin_route)
-	python3 eco/respin/hold_nets.py splice $(RESPIN_BUILD)/patched.def $(RESPIN_BUILD)/routed.def \
-		--route $(RESPIN_BUILD)/touched_nets.txt --landings $(RESPIN_BUILD)/landings.txt --out $(RESPIN_BUILD)/spliced.def
+	rm -f $(RESPIN_BUILD)/respin_keepouts.txt $(RESPIN_BUILD)/respin_markers.txt
+	for round in 1 2 3 4; do \
+		$(call openroad_stage,$(PARTITION_BACKEND),$(RESPIN_BUILD),eco/respin/route_held.tcl,respin_route_round$$round); \
+		python3 eco/respin/hold_nets.py splice $(RESPIN_BUILD)/patched.def $(RESPIN_BUILD)/routed.def \
+			--route $(RESPIN_BUILD)/touched_nets.txt --landings $(RESPIN_BUILD)/landings.txt --out $(RESPIN_BUILD)/spliced.def; \
+		$(call openroad_stage,$(PARTITION_BACKEND),$(RESPIN_BUILD),eco/respin/respin_check.tcl,respin_check_round$$round); \
+		markers=$$(grep -c . $(RESPIN_BUILD)/respin_markers.txt || true); \
+		if [ "$$markers" -eq 0 ]; then \
+			echo "respin: round $$round leaves no marker on a touched net"; \
+			break; \
+		fi; \
+		if [ $$round -eq 4 ]; then \
+			echo "respin: FAIL, $$markers markers on touched nets after $$round rounds, see $(RESPIN_BUILD)/respin_markers.txt"; \
+			exit 1; \
+		fi; \
+		cat $(RESPIN_BUILD)/respin_markers.txt >> $(RESPIN_BUILD)/respin_keepouts.txt; \
+		echo "respin: round $$round leaves $$markers markers on touched nets, routing again around them"; \
+	done
 	$(OPENROAD_EXE) -python -no_splash -exit eco/respin/compare_wires.py $(PARTITION_BUILD)/final.def \
 		$(RESPIN_BUILD)/spliced.def --lef $(RESPIN_LEFS) --skip $(RESPIN_BUILD)/touched_nets.txt $(RESPIN_BUILD)/removed_nets.txt \
 		| tee $(RESPIN_BUILD)/compare_wires.txt

@@ -8,6 +8,27 @@ read_def [level_path held.def]
 set_wires
 puts "read [level_path held.def]"
 
+# Keep the touched nets off earlier markers
+#
+# This router skips the corner spacing rule against special wiring, so
+# respin_check.tcl checks the spliced result with every net regular. Each
+# marker that it finds on a touched net becomes an obstruction on its layer,
+# 50 nm larger on every side, which the next round routes around.
+set keepouts [level_path respin_keepouts.txt]
+if {[file exists $keepouts]} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grow [expr {[$block getDbUnitsPerMicron] / 20}]
+  set count 0
+  foreach line [split [string trim [read_file $keepouts]] "\n"] {
+    lassign $line layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]
+    incr count
+  }
+  puts "route: $count keep-outs around earlier markers on touched nets"
+}
+
 # Route the regular nets
 #
 # Every net that the ECO left alone is special wiring in held.def, which

@@ -40,9 +40,26 @@ The built tree reads ``core_clk`` insertion from 176.1 to 481.9 ps at the fast c
 
 The crowding at the AXI read inputs is little changed. The 30 by 10 um corner at x = 290 to 320 um on the south edge holds 1,749 cells with 186.3 um2 of cell area (run 032: 1,870 cells, 196 um2), 691 of them hold buffers.
 
+Detailed route
+--------------
+
+The detailed route (``make route-top``, 10 threads) converged far faster than run 032's::
+
+    this run   16913 4429 3182 239 20 13 13 8 8 8 8 7 7 7 7 ...
+    run 032    17601 5129 4287 942 662 588 387 370 320 266 175 ...
+
+It stood at 7 violations from the 12th iteration on. The report of the 40th iteration lists them: six are M6 spacing between a pass-through net and a VSS strap at the partitions' edges, where the bus leaves a partition's pin into a channel or the east end strip, and one is M2 spacing at a pin of the SRAM ``u_entry_buffer.u_mask_ram``::
+
+    Metal Spacing  net:fab_chain\[397\] net:VSS   (322.3980, 113.5680) - (322.4030, 113.6160) on Layer M6
+    Metal Spacing  net:fab_chain\[397\] net:VSS   (328.1640, 113.5680) - (328.1810, 113.6160) on Layer M6
+    Metal Spacing  net:fab_chain\[973\] net:VSS   (645.5470, 113.5680) - (645.5640, 113.6160) on Layer M6
+    Metal Spacing  inst:u_entry_buffer.u_mask_ram.u_ram net:net4550   (289.3120, 56.3040) - (289.3270, 56.3220) on Layer M2
+
+Only four of the bus's nets show it (``fab_chain[397]``, ``[508]``, ``[973]`` and ``[1084]``), at two heights (113.57 and 130.85 um), on both edges of the channel between partitions 1 and 2 and at the east edge of partition 3. The cause, the top's M6 straps against the bus wire where it meets the partition pin, was not traced further in this run.
+
 Not done
 --------
 
-- Detailed routing was started on this database. Its outcome is in the runs table.
+- The detailed route's end (the stage fails on any violation left after its last iteration) is not part of this record.
 - The leaf nets' layers are not fixed. Routing the leaf nets on M4 and above, or timing the tree with the resistance of the layers that the leaves get, comes next, and then the AXI read inputs' hold budget, with the input registers clocked earlier within the 47 ps port skew limit.
 - No routed repair, final stage, sign-off run, flat timing or top scan shift on this database.

@@ -299,5 +299,14 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 0
      - 132 (stopped)
      - 6,426.7
+   * - `033 <033-top-leaf-clusters.rst>`_
+     - top
+     - detailed route (7 violations from the 12th iteration on)
+     - +10.2 / +37.9
+     - 0.0
+     - +6.0 ps
+     - 0
+     - 7 (40th iteration)
+     - 6,411.1
 
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

@@ -124,6 +124,85 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# Pull the M6 strap ends back from the partition edges
+#
+# A strap that ends at a partition's edge (pdngen stops it 0.13 to 0.16 um
+# short) runs beside the first nanometres of the pass-through wires that
+# leave the pins next to it, 48 nm away, and a strap as wide as these needs
+# more than that (run 033's detailed route kept six such M6 markers). The
+# ends of straps beside a pass-through pin are pulled back by 0.1 um, which
+# keeps every M6 to M7 via in the channels, and the vias to M5 left off the
+# shortened strap go with it.
+set pullback [ord::microns_to_dbu 0.1]
+set reach [ord::microns_to_dbu 0.3]
+set near_pin [ord::microns_to_dbu 0.1]
+set edges {}
+set pin_spans {}
+foreach partition $partitions {
+  lappend edges [[$partition getBBox] xMin] [[$partition getBBox] xMax]
+  foreach iterm [$partition getITerms] {
+    if {[string match fab_* [[$iterm getMTerm] getName]]} {
+      lappend pin_spans [list [[$iterm getBBox] yMin] [[$iterm getBBox] yMax]]
+    }
+  }
+}
+set trimmed 0
+set cut_vias 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set removed {}
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $m6} continue
+      if {[$shape yMax] <= $row_bottom || [$shape yMin] >= $row_top} continue
+      set beside_pin 0
+      foreach span $pin_spans {
+        lassign $span pin_y1 pin_y2
+        if {[$shape yMin] < $pin_y2 + $near_pin && [$shape yMax] > $pin_y1 - $near_pin} {
+          set beside_pin 1
+        }
+      }
+      if {!$beside_pin} continue
+      set x1 [$shape xMin]
+      set x2 [$shape xMax]
+      if {[lsearch -exact [lmap edge $edges {expr {abs($x1 - $edge) <= $reach}}] 1] >= 0} {
+        lappend removed [list $x1 [expr {$x1 + $pullback}] [$shape yMin] [$shape yMax]]
+        set x1 [expr {$x1 + $pullback}]
+      }
+      if {[lsearch -exact [lmap edge $edges {expr {abs($x2 - $edge) <= $reach}}] 1] >= 0} {
+        lappend removed [list [expr {$x2 - $pullback}] $x2 [$shape yMin] [$shape yMax]]
+        set x2 [expr {$x2 - $pullback}]
+      }
+      if {$x1 == [$shape xMin] && $x2 == [$shape xMax]} continue
+      set y1 [$shape yMin]
+      set y2 [$shape yMax]
+      set type [$shape getWireShapeType]
+      odb::dbSBox_destroy $shape
+      odb::dbSBox_create $swire $m6 $x1 $y1 $x2 $y2 $type
+      incr trimmed
+    }
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} continue
+      set via [$shape getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$shape getTechVia]
+      }
+      if {$m6 ni [list [$via getBottomLayer] [$via getTopLayer]]} continue
+      foreach region $removed {
+        lassign $region rx1 rx2 ry1 ry2
+        if {[$shape xMax] > $rx1 && [$shape xMin] < $rx2 && [$shape yMax] > $ry1 && [$shape yMin] < $ry2} {
+          odb::dbSBox_destroy $shape
+          incr cut_vias
+          break
+        }
+      }
+    }
+  }
+}
+puts "power grid: $trimmed M6 strap pieces beside pass-through pins pulled back from partition edges, $cut_vias vias removed with them"
+if {!$trimmed} {
+  stage_fail "no M6 strap ends on a partition edge, so the pull-back found nothing"
+}
+
 # Check the grid
 #
 # Every gap between partitions must join M6 straps of both supplies to M7,

@@ -19,7 +19,8 @@ detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 if {$violations > 0} {
-  stage_fail "$violations routing violations left after detailed routing"
+  write_stage 8_route_violations.odb
+  stage_fail "$violations routing violations left after detailed routing, database in [level_path 8_route_violations.odb]"
 }
 
 # Save the routed database ahead of fill

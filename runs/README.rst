@@ -308,5 +308,14 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 0
      - 7 (40th iteration)
      - 6,411.1
+   * - `035 <035-respin-corner-keepouts.rst>`_
+     - partition, respin
+     - respin ECO routed again around its markers, sign-off
+     - +10.2 / not recorded
+     - 0.0
+     - +2.9 ps
+     - not recorded
+     - 0
+     - 4,252.7
 
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

@@ -308,6 +308,15 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 0
      - 7 (40th iteration)
      - 6,411.1
+   * - `034 <034-top-m6-strap-pullback.rst>`_
+     - top
+     - detailed route (0 violations after 8 iterations)
+     - -3.6 / +47.7
+     - -6.5
+     - +6.0 ps
+     - 0
+     - 0
+     - 6,439.5
    * - `035 <035-respin-corner-keepouts.rst>`_
      - partition, respin
      - respin ECO routed again around its markers, sign-off

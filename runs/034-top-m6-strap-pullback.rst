@@ -45,6 +45,18 @@ The detailed route's counts after each iteration were::
 
 so the M6 markers are gone and the route converged, for the first time on the views of run 031's partition.
 
+Routed repair
+-------------
+
+``make final-top`` was started on the routed database. Extracted, the routed top reads -68.0 ps setup at the slow corner and -31.8 ps hold at the fast corner, with 22 electrical violations. The first repair round brought the estimate to +5.7 ps and +6.0 ps::
+
+    slack extracted slow: setup -68.0 ps (TNS -29190.7), hold -9.4 ps (TNS -43.4)
+    slack extracted fast: setup 212.4 ps (TNS 0.0), hold -31.8 ps (TNS -1649.2)
+    slack scan_free slow: setup 5.7 ps (TNS 0.0), hold 18.1 ps (TNS 0.0)
+    slack scan_free fast: setup 190.2 ps (TNS 0.0), hold 6.0 ps (TNS 0.0)
+
+Its ECO detailed route stood at about 18,000 violations 30% into its first iteration, so the repair touches far more wiring than the partition's rounds do. That route had not ended when this record was written.
+
 Not done
 --------
 

@@ -55,6 +55,8 @@ Routed repair
     slack scan_free slow: setup 5.7 ps (TNS 0.0), hold 18.1 ps (TNS 0.0)
     slack scan_free fast: setup 190.2 ps (TNS 0.0), hold 6.0 ps (TNS 0.0)
 
+The extracted electrical report (``reports/8_1_route_eco.extracted.electrical.txt``) holds two groups. Twelve are inputs of leaf buffers (``clkbuf_leaf_24``, ``clkbuf_leaf_132`` to ``141`` and ``clkbuf_leaf_156``, up to 353.8 ps), fed by the two upper-level clock nets whose drivers the global route rounds had upsized, so a driver alone cannot reach them and those nets need splitting. The others are the D inputs of partition 1's fill register (``fill_data[73]`` at 359.8 ps) and the gates that drive them.
+
 Its ECO detailed route stood at about 18,000 violations 30% into its first iteration, so the repair touches far more wiring than the partition's rounds do. That route had not ended when this record was written.
 
 Not done

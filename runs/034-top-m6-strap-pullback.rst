@@ -57,7 +57,16 @@ Routed repair
 
 The extracted electrical report (``reports/8_1_route_eco.extracted.electrical.txt``) holds two groups. Twelve are inputs of leaf buffers (``clkbuf_leaf_24``, ``clkbuf_leaf_132`` to ``141`` and ``clkbuf_leaf_156``, up to 353.8 ps), fed by the two upper-level clock nets whose drivers the global route rounds had upsized, so a driver alone cannot reach them and those nets need splitting. The others are the D inputs of partition 1's fill register (``fill_data[73]`` at 359.8 ps) and the gates that drive them.
 
-Its ECO detailed route stood at about 18,000 violations 30% into its first iteration, so the repair touches far more wiring than the partition's rounds do. That route had not ended when this record was written.
+Its ECO detailed route stood at about 18,000 violations 30% into its first iteration, so the repair touches far more wiring than the partition's rounds do, but it ended with 0 violations (``8_1_route_eco``, 38 minutes on 14 threads). Extracted again, the top then met timing at both corners::
+
+    slack extracted slow: setup 1.9 ps (TNS 0.0), hold 15.6 ps (TNS 0.0)
+    slack extracted fast: setup 187.2 ps (TNS 0.0), hold 2.3 ps (TNS 0.0)
+
+The second round then stopped on its own check of the clock root before making any change::
+
+    FAIL 8_2_route_eco: expected one root delay cell on core_clk, found 0
+
+The first round's repair seems to have removed or renamed the root delay chain's cell that the round looks up (``clock_core_clk_root_delay_*``). This was not traced. The top's electrical figures after the first round were not read.
 
 Not done
 --------

@@ -131,7 +131,7 @@ $(TOP_BUILD)/8_1_route_eco.odb: $(TOP_BUILD)/route_eco.key
 	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_extract.tcl,8_0_extract) \
 		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) EXTRACT_INPUT=8_route
 	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_route_eco.tcl,8_1_route_eco) \
-		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) ECO_INPUT=8_route ECO_OUTPUT=8_1_route_eco
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) ECO_INPUT=8_route ECO_OUTPUT=8_1_route_eco ECO_CLOCK_SPLIT=1
 	touch $@
 
 # A second round times the first one's changes with their routed wires
@@ -144,14 +144,28 @@ $(TOP_BUILD)/8_2_route_eco.odb: $(TOP_BUILD)/route_eco_2.key
 	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_extract.tcl,8_1_extract) \
 		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) EXTRACT_INPUT=8_1_route_eco
 	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_route_eco.tcl,8_2_route_eco) \
-		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) ECO_INPUT=8_1_route_eco ECO_OUTPUT=8_2_route_eco
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) ECO_INPUT=8_1_route_eco ECO_OUTPUT=8_2_route_eco ECO_CLOCK_SPLIT=0
+	touch $@
+
+# A third round times the second one's new nets on their routed wires; it
+# copies its input when that is clean
+$(TOP_BUILD)/route_eco_3.key: $(TOP_BUILD)/8_2_route_eco.odb FORCE
+	@$(call content_key,,$(TOP_BUILD)/8_2_route_eco.odb flow/scripts/top_extract.tcl flow/scripts/extraction.tcl flow/scripts/top_route_eco.tcl flow/scripts/eco_round.tcl \
+		flow/scripts/top_clock.tcl scripts/clock_report.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
+
+$(TOP_BUILD)/8_3_route_eco.odb: $(TOP_BUILD)/route_eco_3.key
+	@echo "routed repair pitta_mpa, third round: log in $(TOP_BUILD)/orfs/logs"
+	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_extract.tcl,8_2_extract) \
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) EXTRACT_INPUT=8_2_route_eco
+	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_route_eco.tcl,8_3_route_eco) \
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) ECO_INPUT=8_2_route_eco ECO_OUTPUT=8_3_route_eco ECO_CLOCK_SPLIT=0
 	touch $@
 
 # The final stage merges the partition's own layout into the GDS.
 TOP_PARTITION_GDS ?= $(PARTITION_BUILD)/final.gds
 
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/8_2_route_eco.odb FORCE
-	@$(call content_key,,$(TOP_BUILD)/8_2_route_eco.odb $(TOP_PARTITION_GDS) flow/scripts/top_final.tcl flow/scripts/extraction.tcl flow/scripts/top_clock.tcl \
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/8_3_route_eco.odb FORCE
+	@$(call content_key,,$(TOP_BUILD)/8_3_route_eco.odb $(TOP_PARTITION_GDS) flow/scripts/top_final.tcl flow/scripts/extraction.tcl flow/scripts/top_clock.tcl \
 		scripts/clock_report.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.key
@@ -182,7 +196,7 @@ views-top: $(TOP_VIEWS_FILES)
 cts-top: $(TOP_BUILD)/6_cts.odb
 global-route-top: $(TOP_BUILD)/7_global_route.odb
 route-top: $(TOP_BUILD)/8_route.odb
-route-eco-top: $(TOP_BUILD)/8_2_route_eco.odb
+route-eco-top: $(TOP_BUILD)/8_3_route_eco.odb
 final-top: $(TOP_BUILD)/final.odb
 
 # Partition views from its placed database

@@ -71,7 +71,7 @@ foreach clock {core_clk fab_clk} {
   set insertion [dict map {corner view} $views {view_insertion $view $clock}]
   set port [$block findBTerm $clock]
   set root_pins [lmap iterm [[$port getNet] getITerms] {
-    if {![string match clock_${clock}_root_delay_* [[$iterm getInst] getName]]} continue
+    if {![string match clock_${clock}_*root_delay_* [[$iterm getInst] getName]]} continue
     format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
   }]
   if {[llength $root_pins] != 1} {
@@ -100,6 +100,114 @@ report_corner_slack rebalanced
 if {!$delay_cells} {
   pass_clean_round $input $output $electrical
 }
+
+# Split clock nets whose wire slows the edge past the limit
+#
+# Run 034's first round left 10 leaf-buffer inputs at 323 to 351 ps of
+# extracted slew (limit 320 ps) on two upper core_clk nets, behind drivers
+# whose own edge was 22 ps, so that sizing could not help.
+# clknet_4_2__leaf_core_clk_regs drives 18 leaf buffers from the east side
+# of the mask RAM, and its route to the 15 on the west side runs 140 um
+# round the RAM (M4 is blocked over it); clknet_4_4__leaf_core_clk_regs
+# spreads 10 loads over 227 um. The repair stages skip clock nets. Such a
+# net's loads are split at the middle of the wider axis until each group
+# spans at most clock_split_span um (width plus height); the group nearest the driver keeps it,
+# and every other group gets a copy of the driver at its centre, fed from
+# the driver's input net, so that each leaf keeps its depth in the tree.
+# Only the first round splits (ECO_CLOCK_SPLIT 1), since the new nets have
+# no parasitics until the next extraction, as in the partition's rounds.
+set clock_split_slew 250.0
+set clock_split_span [ord::microns_to_dbu 60.0]
+proc pins_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [box_centre [$iterm getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] \
+    [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
+}
+proc split_load_groups {iterms span} {
+  lassign [pins_span $iterms] width height
+  if {[llength $iterms] < 2 || $width + $height <= $span} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set middle [lindex [pins_span $iterms] [expr {2 + $axis}]]
+  set low {}
+  set high {}
+  foreach iterm $iterms {
+    if {[lindex [box_centre [$iterm getBBox]] $axis] <= $middle} {
+      lappend low $iterm
+    } else {
+      lappend high $iterm
+    }
+  }
+  return [concat [split_load_groups $low $span] [split_load_groups $high $span]]
+}
+set split_copies 0
+foreach net [expr {$::env(ECO_CLOCK_SPLIT) ? [$block getNets] : {}}] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver "NULL"
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    lappend loads $iterm
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$driver eq "NULL" || $worst <= $clock_split_slew || [llength $loads] < 2} continue
+  set source [$driver getInst]
+  set master [$source getMaster]
+  if {![string match BUF* [$master getName]]} {
+    stage_fail "clock net [$net getName] has [format %.1f $worst] ps of slew behind [$source getName], which is no buffer"
+  }
+  set parent [[$source findITerm A] getNet]
+  set groups [split_load_groups $loads $clock_split_span]
+  lassign [box_centre [$driver getBBox]] driver_x driver_y
+  set keep 0
+  set nearest ""
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [pins_span [lindex $groups $index]] width height x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set keep $index
+    }
+  }
+  puts [format "clock split: %s, %d loads, worst slew %.1f ps, %d groups" [$net getName] [llength $loads] $worst [llength $groups]]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $keep} continue
+    set group [lindex $groups $index]
+    lassign [pins_span $group] width height x y
+    set name clock_split_${output}_$split_copies
+    set copy [odb::dbInst_create $block $master $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    puts [format "clock split: %s at (%.1f, %.1f) um drives %d loads from %s" $name \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $group] [$parent getName]]
+    incr split_copies
+  }
+}
+puts "clock split: $split_copies driver copies"
 
 # Repair slew and setup with the extracted parasitics
 #

@@ -209,6 +209,100 @@ foreach net [expr {$::env(ECO_CLOCK_SPLIT) ? [$block getNets] : {}}] {
 }
 puts "clock split: $split_copies driver copies"
 
+# Bring early port registers into the port skew window
+#
+# Sign-off holds each register on a port path within 5% of the period
+# (47 ps on core_clk) of the clock's mean arrival at the registers. In
+# run 036 the 267 port registers behind clkbuf_4_12__f_core_clk_regs (the
+# AXI read data) were clocked 47 to 55 ps before the mean at the slow
+# corner, since the gated fill-buffer trees, over half the registers,
+# arrive 20 to 36 ps after it. A branch whose port registers come earlier
+# than port_early gets delay cells in front of the buffer that drives
+# their leaf buffers, one at a time, while its earliest port register is
+# still before port_target and its latest is not yet after it. A late
+# branch is listed and left alone, since only the rest of the tree could
+# be delayed for it.
+set port_early 35.0
+set port_target 25.0
+proc port_registers {} {
+  set registers {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $registers]
+}
+# The buffer two stages in front of a clock pin: the one that drives its leaf buffer
+proc clock_branch {iterm} {
+  set inst "NULL"
+  set net [$iterm getNet]
+  for {set stage 0} {$stage < 2 && $net ne "NULL"} {incr stage} {
+    set inst "NULL"
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        set inst [$load getInst]
+      }
+    }
+    if {$inst eq "NULL" || [$inst findITerm A] eq "NULL"} {
+      return "NULL"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [expr {[string match BUF* [[$inst getMaster] getName]] ? $inst : "NULL"}]
+}
+set port_delay_cells 0
+set branches [dict create]
+foreach name [port_registers] {
+  set pin [get_pins -quiet $name/CLK]
+  if {![llength $pin]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set clocks [get_property [get_pins $name/CLK] clocks]
+  if {[llength $clocks] != 1} continue
+  set clock [get_full_name $clocks]
+  set branch [clock_branch $iterm]
+  if {$branch eq "NULL"} continue
+  dict lappend branches [list $clock [$branch getName]] $name/CLK
+}
+proc branch_offsets {clock pins} {
+  set mean [mean_clock_arrival $clock slow]
+  set offsets [lmap pin $pins {expr {[dict get [pin_latency $pin $clock] slow] - $mean}}]
+  return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+dict for {key pins} $branches {
+  lassign $key clock branch
+  lassign [branch_offsets $clock $pins] earliest latest
+  if {$latest > $port_early} {
+    puts [format "port skew: %s branch %s has port registers %.1f to %+.1f ps from the mean at the slow corner, late, left alone" \
+      $clock $branch $earliest $latest]
+  }
+  if {$earliest >= -$port_early} continue
+  set before $earliest
+  set added 0
+  while {$earliest < -$port_target && $latest < $port_target && $added < 4} {
+    set inst [$block findInst $branch]
+    lassign [box_centre [$inst getBBox]] x y
+    set input [[[$inst findITerm A] getNet] getName]
+    insert_clock_buffer $delay_buffer $branch/A [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 2000}]]] \
+      clock_${clock}_${output}_port_delay_$port_delay_cells
+    incr port_delay_cells
+    incr added
+    lassign [branch_offsets $clock $pins] earliest latest
+  }
+  puts [format "port skew: %s branch %s, %d port registers from %+.1f to %+.1f ps at the slow corner, %d delay cells" \
+    $clock $branch [llength $pins] $before $earliest $added]
+}
+puts "port skew: $port_delay_cells delay cells"
+report_corner_slack port_skew
+
 # Repair slew and setup with the extracted parasitics
 #
 # Repair sees no parasitics on the nets that it creates or extends, so

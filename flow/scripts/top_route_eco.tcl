@@ -114,9 +114,14 @@ if {!$delay_cells} {
 # spans at most clock_split_span um (width plus height); the group nearest the driver keeps it,
 # and every other group gets a copy of the driver at its centre, fed from
 # the driver's input net, so that each leaf keeps its depth in the tree.
+# A leaf net with a register clock pin over 60 ps at the slow corner is
+# split too, into groups of half its span: in run 036 three registers on
+# clknet_leaf_52_core_clk_regs (11 loads over 47 um) reached 81.7 ps at the
+# typical corner, where sign-off's clock slew limit is 60 ps.
 # Only the first round splits (ECO_CLOCK_SPLIT 1), since the new nets have
 # no parasitics until the next extraction, as in the partition's rounds.
 set clock_split_slew 250.0
+set clock_split_register 60.0
 set clock_split_span [ord::microns_to_dbu 60.0]
 proc pins_span {iterms} {
   set xs {}
@@ -155,6 +160,7 @@ foreach net [expr {$::env(ECO_CLOCK_SPLIT) ? [$block getNets] : {}}] {
   set driver "NULL"
   set loads {}
   set worst 0.0
+  set worst_register 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
@@ -162,18 +168,28 @@ foreach net [expr {$::env(ECO_CLOCK_SPLIT) ? [$block getNets] : {}}] {
     }
     lappend loads $iterm
     set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[llength $pin]} {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    if {![llength $pin]} continue
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {[get_property $pin is_register_clock]} {
+      set worst_register [expr {max($worst_register, $slew)}]
     }
   }
-  if {$driver eq "NULL" || $worst <= $clock_split_slew || [llength $loads] < 2} continue
+  if {$driver eq "NULL" || [llength $loads] < 2} continue
+  set span $clock_split_span
+  if {$worst_register > $clock_split_register} {
+    lassign [pins_span $loads] width height
+    set span [expr {min($span, ($width + $height) / 2)}]
+  } elseif {$worst <= $clock_split_slew} {
+    continue
+  }
   set source [$driver getInst]
   set master [$source getMaster]
   if {![string match BUF* [$master getName]]} {
     stage_fail "clock net [$net getName] has [format %.1f $worst] ps of slew behind [$source getName], which is no buffer"
   }
   set parent [[$source findITerm A] getNet]
-  set groups [split_load_groups $loads $clock_split_span]
+  set groups [split_load_groups $loads $span]
   lassign [box_centre [$driver getBBox]] driver_x driver_y
   set keep 0
   set nearest ""

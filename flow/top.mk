@@ -120,46 +120,29 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/route.key
 		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD))
 
 # Repair on the routed top, from parasitics extracted in a session of its own
-$(TOP_BUILD)/route_eco.key: $(TOP_BUILD)/8_route.odb FORCE
-	@$(call content_key,,$(TOP_BUILD)/8_route.odb flow/scripts/top_extract.tcl flow/scripts/extraction.tcl flow/scripts/top_route_eco.tcl flow/scripts/eco_round.tcl \
-		flow/scripts/top_clock.tcl scripts/clock_report.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
+#
+# Each round (1 its number, 2 its input, 3 its key, 4 the extraction's log
+# name, 5 ECO_CLOCK_SPLIT, 6 its name in words) extracts its input and
+# repairs on those parasitics. The second round times the first one's
+# changes with their routed wires, and the third the second one's new nets;
+# a clean round copies its input's database, and the copy keeps the
+# input's date, so each round touches its output.
+define top_route_eco_round
+$(TOP_BUILD)/$(3).key: $(TOP_BUILD)/$(2).odb FORCE
+	@$$(call content_key,,$(TOP_BUILD)/$(2).odb flow/scripts/top_extract.tcl flow/scripts/extraction.tcl flow/scripts/top_route_eco.tcl flow/scripts/eco_round.tcl \
+		flow/scripts/top_clock.tcl scripts/clock_report.tcl $$(TOP_BACKEND_COMMON) $$(TOP_SDC) $$(TOP_VIEWS))
 
-# A clean round copies its input's database, and the copy keeps the
-# input's date, so each round touches its output
-$(TOP_BUILD)/8_1_route_eco.odb: $(TOP_BUILD)/route_eco.key
-	@echo "routed repair pitta_mpa, first round: log in $(TOP_BUILD)/orfs/logs"
-	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_extract.tcl,8_0_extract) \
-		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) EXTRACT_INPUT=8_route
-	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_route_eco.tcl,8_1_route_eco) \
-		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) ECO_INPUT=8_route ECO_OUTPUT=8_1_route_eco ECO_CLOCK_SPLIT=1
-	touch $@
-
-# A second round times the first one's changes with their routed wires
-$(TOP_BUILD)/route_eco_2.key: $(TOP_BUILD)/8_1_route_eco.odb FORCE
-	@$(call content_key,,$(TOP_BUILD)/8_1_route_eco.odb flow/scripts/top_extract.tcl flow/scripts/extraction.tcl flow/scripts/top_route_eco.tcl flow/scripts/eco_round.tcl \
-		flow/scripts/top_clock.tcl scripts/clock_report.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
-
-$(TOP_BUILD)/8_2_route_eco.odb: $(TOP_BUILD)/route_eco_2.key
-	@echo "routed repair pitta_mpa, second round: log in $(TOP_BUILD)/orfs/logs"
-	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_extract.tcl,8_1_extract) \
-		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) EXTRACT_INPUT=8_1_route_eco
-	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_route_eco.tcl,8_2_route_eco) \
-		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) ECO_INPUT=8_1_route_eco ECO_OUTPUT=8_2_route_eco ECO_CLOCK_SPLIT=0
-	touch $@
-
-# A third round times the second one's new nets on their routed wires; it
-# copies its input when that is clean
-$(TOP_BUILD)/route_eco_3.key: $(TOP_BUILD)/8_2_route_eco.odb FORCE
-	@$(call content_key,,$(TOP_BUILD)/8_2_route_eco.odb flow/scripts/top_extract.tcl flow/scripts/extraction.tcl flow/scripts/top_route_eco.tcl flow/scripts/eco_round.tcl \
-		flow/scripts/top_clock.tcl scripts/clock_report.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
-
-$(TOP_BUILD)/8_3_route_eco.odb: $(TOP_BUILD)/route_eco_3.key
-	@echo "routed repair pitta_mpa, third round: log in $(TOP_BUILD)/orfs/logs"
-	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_extract.tcl,8_2_extract) \
-		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) EXTRACT_INPUT=8_2_route_eco
-	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_route_eco.tcl,8_3_route_eco) \
-		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) ECO_INPUT=8_2_route_eco ECO_OUTPUT=8_3_route_eco ECO_CLOCK_SPLIT=0
-	touch $@
+$(TOP_BUILD)/8_$(1)_route_eco.odb: $(TOP_BUILD)/$(3).key
+	@echo "routed repair pitta_mpa, $(6) round: log in $(TOP_BUILD)/orfs/logs"
+	$$(call openroad_stage,$$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_extract.tcl,$(4)) \
+		PARTITION_VIEWS=$$(abspath $$(TOP_VIEWS_BUILD)) EXTRACT_INPUT=$(2)
+	$$(call openroad_stage,$$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_route_eco.tcl,8_$(1)_route_eco) \
+		PARTITION_VIEWS=$$(abspath $$(TOP_VIEWS_BUILD)) ECO_INPUT=$(2) ECO_OUTPUT=8_$(1)_route_eco ECO_CLOCK_SPLIT=$(5)
+	touch $$@
+endef
+$(eval $(call top_route_eco_round,1,8_route,route_eco,8_0_extract,1,first))
+$(eval $(call top_route_eco_round,2,8_1_route_eco,route_eco_2,8_1_extract,0,second))
+$(eval $(call top_route_eco_round,3,8_2_route_eco,route_eco_3,8_2_extract,0,third))
 
 # The final stage merges the partition's own layout into the GDS.
 TOP_PARTITION_GDS ?= $(PARTITION_BUILD)/final.gds

@@ -326,5 +326,14 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - not recorded
      - 0
      - 4,252.7
+   * - `036 <036-top-routed-repair-rounds.rst>`_
+     - top
+     - three routed repair rounds, final, sign-off (clocks open)
+     - +3.4 / +29.6
+     - 0.0
+     - +5.0 ps
+     - 0
+     - 0
+     - 6,458.9
 
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

@@ -301,7 +301,7 @@ dict for {key pins} $branches {
       $clock $branch $earliest $latest]
   }
   if {$earliest >= -$port_early} continue
-  set before $earliest
+  set first_offset $earliest
   set added 0
   while {$earliest < -$port_target && $latest < $port_target && $added < 4} {
     set inst [$block findInst $branch]
@@ -314,7 +314,7 @@ dict for {key pins} $branches {
     lassign [branch_offsets $clock $pins] earliest latest
   }
   puts [format "port skew: %s branch %s, %d port registers from %+.1f to %+.1f ps at the slow corner, %d delay cells" \
-    $clock $branch [llength $pins] $before $earliest $added]
+    $clock $branch [llength $pins] $first_offset $earliest $added]
 }
 puts "port skew: $port_delay_cells delay cells"
 report_corner_slack port_skew

@@ -60,7 +60,7 @@ Sign-off
 - ir: 0.31% on VDD and 0.60% on VSS against 1% (run 022: 8.21% and 7.82%).
 - levels, record: the partition's passing run is found, and the run's figures were written to ``runs/signoff.csv``.
 
-DRC (0 violations on the sampled windows), LVS, routing, grid, power (164.1 mW, 141.6 mW of it in the partitions' and SRAMs' own figures), equivalence, the gate-level bench, mutants, coverage and goals passed.
+DRC, LVS, routing, grid, power (164.1 mW, 141.6 mW of it in the partitions' and SRAMs' own figures), equivalence, the gate-level bench, mutants, coverage and goals passed. As sign-off's notes say, the DRC deck ran on 251 of the die's 1,254 windows (another ``--seed`` draws others) and left 164,272 markers in 14 rules that stock blocks break too unjudged; LVS traced the GDS's metal and vias to the cells' and partitions' pins, since the kit has no LVS deck, and did not look inside the partitions or the SRAMs.
 
 The check that stays open is ``clocks``::
 

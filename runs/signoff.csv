@@ -26,15 +26,15 @@ mpa_partition-respin,synth_cells,24584
 mpa_partition-respin,timed_endpoints,23332
 mpa_partition-respin,wire_length_um,337682
 pitta_mpa,bench_cycles_per_meshlet,16.05
-pitta_mpa,cell_area_um2,6176.48
+pitta_mpa,cell_area_um2,6195.03
 pitta_mpa,core_area_um2,121935
 pitta_mpa,die_area_um2,122962
 pitta_mpa,excepted_endpoints,0
 pitta_mpa,exceptions,2
-pitta_mpa,hold_slack_ns,0.005149
+pitta_mpa,hold_slack_ns,0.000659
 pitta_mpa,period_ns,0.9433
-pitta_mpa,power_mw,164.148
-pitta_mpa,setup_slack_ns,0.003416
+pitta_mpa,power_mw,164.213
+pitta_mpa,setup_slack_ns,0.002464
 pitta_mpa,synth_cells,27046
 pitta_mpa,timed_endpoints,39072
-pitta_mpa,wire_length_um,537566
+pitta_mpa,wire_length_um,538416

@@ -335,5 +335,14 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 0
      - 0
      - 6,458.9
+   * - `037 <037-top-port-skew-branch-delays.rst>`_
+     - top
+     - repair rounds with port skew delays and leaf splits, final, sign-off
+     - +2.5 / +30.4
+     - 0.0
+     - +0.7 ps
+     - 0
+     - 0
+     - 6,477.4
 
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

@@ -51,4 +51,7 @@ Sign-off
     fail pending/port_skew/*: nothing fails under the pending row pitta_mpa:clocks:port_skew/*: remove the row
     fail pending/slew/*/TT: nothing fails under the pending row pitta_mpa:clocks:slew/*/TT: remove the row
 
-Every check passed on the design, and ``clocks`` failed only on its two rows of ``signoff/pending``, which are removed (commit ``0411358``). Figures: port skew 31.3 ps against 47 ps (run 036: 52.8 ps), clock-pin slew 52.8 ps at the typical corner against 60 ps (run 036: 81.7 ps), setup +2.5 ps at SS, hold +0.7 ps at FF, IR drop 0.31% on VDD and 0.60% on VSS, 164.2 mW, 0 DRC violations on the sampled windows. A second run with the rows removed was started for the verdict.
+Every check passed on the design, and ``clocks`` failed only on its two rows of ``signoff/pending``, which are removed (commit ``0411358``). Figures: port skew 31.3 ps against 47 ps (run 036: 52.8 ps), clock-pin slew 52.8 ps at the typical corner against 60 ps (run 036: 81.7 ps), setup +2.5 ps at SS, hold +0.7 ps at FF, IR drop 0.31% on VDD and 0.60% on VSS, 164.2 mW, 0 DRC violations on the sampled windows. A second run with the rows removed (commit ``8840a6b``, ``-j 15 --record``, same database) gave::
+
+    SIGNOFF PASS pitta_mpa: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+

@@ -414,11 +414,11 @@ $(VIEWS_BUILD)/views.key: $(PARTITION_BUILD)/final.odb FORCE
 	@$(call content_key,,$(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/final.spef flow/scripts/abstract_partition.tcl flow/scripts/views.tcl $(PARTITION_BACKEND_COMMON) constraints/mpa_partition.func.sdc)
 
 $(PARTITION_VIEWS_FILES) &: $(VIEWS_BUILD)/views.key
-	@echo "abstract mpa_partition: views from $(PARTITION_BUILD)/final.odb"
-	for corner in slow fast typical; do \
+	@echo "abstract mpa_partition: views from $(PARTITION_BUILD)/final.odb, the three corners side by side"
+	pids=""; for corner in slow fast typical; do \
 		$(call openroad_stage,$(PARTITION_BACKEND),$(PARTITION_BUILD),flow/scripts/abstract_partition.tcl,abstract_$$corner) \
-			ABSTRACT_CORNER=$$corner VIEWS_BUILD=$(abspath $(VIEWS_BUILD)); \
-	done
+			ABSTRACT_CORNER=$$corner VIEWS_BUILD=$(abspath $(VIEWS_BUILD)) & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
 
 .PHONY: abstract-partition
 abstract-partition: $(PARTITION_VIEWS_FILES)

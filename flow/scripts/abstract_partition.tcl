@@ -15,8 +15,8 @@ file mkdir $views
 set ::env(CORNERS) $corner
 read_corner_stage final.odb
 
-# Read the constraints without the clock ports' driving cell
-set copy [file join $views mpa_partition.abstract.sdc]
+# Read the constraints without the inputs' driving cells (views.tcl)
+set copy [file join $views mpa_partition_$corner.abstract.sdc]
 abstract_constraints $::env(SDC_FILE) $copy
 set ::clock_tree_built 1
 read_constraints $copy

@@ -35,8 +35,8 @@ set clock_sinks [llength [[[$block findBTerm core_clk] getNet] getITerms]]
 set ::clock_tree_built [expr {$clock_sinks < 16}]
 puts "clock tree: core_clk port drives $clock_sinks pins, tree [expr {$::clock_tree_built ? {built} : {not built}}]"
 
-# Read the constraints without the clock ports' driving cell
-set copy [file join $views mpa_partition.abstract.sdc]
+# Read the constraints without the inputs' driving cells (views.tcl)
+set copy [file join $views mpa_partition_$corner.abstract.sdc]
 abstract_constraints $::env(SDC_FILE) $copy
 read_constraints $copy
 source $::env(SET_RC_TCL)

@@ -60,30 +60,20 @@ proc hang_on_leaf {iterm leaves} {
 
 # Insertion delay of the partition's clock pin in one corner's view, in ps
 #
-# The view gives the earliest and latest arrival at the partition's
-# registers as min_clock_tree_path and max_clock_tree_path, and the middle
-# of the two is taken. A view written before the partition's tree was built
-# has a min_clock_tree_path of 0, and its timing arcs then count from the
-# clock pin itself, so its insertion is 0.
+# The view's comment gives its registers' mean clock latency from each
+# clock pin (views.tcl), which is 0 for a view written before the
+# partition's tree was built. The middle of min_clock_tree_path and
+# max_clock_tree_path, taken before run 038, was 10.7 ps (slow) and 13.8 ps
+# (fast) above the mean of run 031's partition.
 proc view_insertion {lib pin} {
   set text [read_file $lib]
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} {
-    stage_fail "$lib has no pin $pin"
+  if {![regexp {\n  comment : "mean register clock latency from the clock pin: ([^"]*)";} $text -> means]} {
+    stage_fail "$lib gives no mean register clock latency"
   }
-  set text [string range $text $start [string first "pin(" $text [expr {$start + 4}]]]
-  set times {}
-  foreach type {min max} {
-    if {![regexp "${type}_clock_tree_path;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[-0-9.e\]+)\"\\)" $text -> time]} {
-      stage_fail "$lib gives no ${type}_clock_tree_path for $pin"
-    }
-    lappend times $time
+  if {![regexp "(?:^|, )$pin (-?\[0-9.\]+) ps" $means -> time]} {
+    stage_fail "$lib gives no mean register clock latency for $pin"
   }
-  lassign $times early late
-  if {$early == 0.0} {
-    return 0.0
-  }
-  return [expr {($early + $late) / 2.0}]
+  return $time
 }
 
 # Clock arrival at a pin by corner, in ps, midway between early and late

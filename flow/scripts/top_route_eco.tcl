@@ -92,8 +92,30 @@ foreach clock {core_clk fab_clk} {
       incr added
     }
   }
-  report_partition_clocks $clock $insertion $partitions extracted
   puts "clock tree: $added delay cells in front of the $clock register tree"
+  incr delay_cells $added
+
+  # Delay each partition pin that is early
+  #
+  # Run 037's rounds delayed only the register trees, so that after its
+  # first round's three root delay cells, partitions 0, 2 and 3 stayed
+  # early by 23 to 39 ps (weighted sums) to the end, and flat timing's mean
+  # over all registers, 71% of them in the partitions, came 26 ps before
+  # the top's own at the slow corner. Each early pin gets delay cells in
+  # front of the repeater that drives it, as in the clock tree stage.
+  set sums [partition_clock_sums $clock $insertion $partitions "extracted pins"]
+  set added 0
+  dict for {partition sum} $sums {
+    if {$sum >= -$tolerance} continue
+    set driver [partition_pin_driver $partition $clock]
+    lassign [lmap value [box_centre [$driver getBBox]] {ord::dbu_to_microns $value}] x y
+    for {set index 0} {$index < max(1, round(-$sum / $step))} {incr index} {
+      insert_clock_buffer $delay_buffer [$driver getName]/A [list $x $y] clock_${partition}_${clock}_${output}_pin_delay_$added
+      incr added
+    }
+  }
+  report_partition_clocks $clock $insertion $partitions extracted
+  puts "clock tree: $added delay cells in front of the $clock partition pins"
   incr delay_cells $added
 }
 report_corner_slack rebalanced

@@ -23,8 +23,8 @@ foreach lib [concat $::env($kit) $::env(ADDITIONAL_LIBS) $partition_lib] {
 }
 read_db [level_path final.odb]
 
-# Read the constraints without the clock ports' driving cell
-set copy [file join $views pitta_mpa.abstract.sdc]
+# Read the constraints without the inputs' driving cells (views.tcl)
+set copy [file join $views pitta_mpa_$corner.abstract.sdc]
 abstract_constraints $::env(SDC_FILE) $copy
 set ::clock_tree_built 1
 read_constraints $copy

@@ -362,9 +362,31 @@ link-timing: build/pitta_mpa/final.v $(PARTITION_BUILD)/final.odb $(PARTITION_VI
 # every check of the signoff command at both levels, and the project's own
 # scripts. Each step runs even when an earlier one fails, and the run fails
 # if any did. It takes hours and runs outside CI.
-SIGNOFF_STEPS = signoff-partition signoff-top check-floorplan-routed clock-report-partition \
-	scan-shift-partition scan-shift-top flat-timing fourstate reset-pulse \
-	respin-partition respin-top respin-rtl signoff-respin-partition signoff-respin-top
+#
+# Once the partition's views are written, three lanes share the machine:
+# the partition's checks and its respin on 4 threads beside the top's build
+# on SIGNOFF_TOP_CORES, then, once both are done, the base top's checks
+# beside the respin top's build and checks, each sign-off run there on 7
+# threads. Every step's log is in build/signoff/steps.
+SIGNOFF_TOP_CORES ?= 10
+SIGNOFF_PARTITION_STEPS = signoff-partition clock-report-partition scan-shift-partition fourstate reset-pulse \
+	respin-partition respin-rtl signoff-respin-partition
+SIGNOFF_TOP_STEPS = signoff-top check-floorplan-routed scan-shift-top flat-timing handoff
+SIGNOFF_RESPIN_TOP_STEPS = respin-top handoff-respin signoff-respin-top
+SIGNOFF_STEPS = $(SIGNOFF_PARTITION_STEPS) final-top $(SIGNOFF_TOP_STEPS) $(SIGNOFF_RESPIN_TOP_STEPS)
+
+# Run some steps one after another, each whatever the last gave, and list
+# the failed ones in a file (1 steps, 2 list, 3 further settings)
+signoff_lane = failed=""; \
+	for step in $(1); do \
+		echo "signoff: $$step started $$(date -u +%H:%M)"; \
+		if $(MAKE) --no-print-directory $$step $(3) > build/signoff/steps/$$step.log 2>&1; then \
+			echo "signoff: $$step passed $$(date -u +%H:%M)"; \
+		else \
+			echo "signoff: $$step FAILED $$(date -u +%H:%M), log in build/signoff/steps/$$step.log"; failed="$$failed $$step"; \
+		fi; \
+	done; \
+	echo "$$failed" > $(2)
 
 .PHONY: signoff signoff-partition signoff-top
 signoff-partition: $(PARTITION_BUILD)/final.odb
@@ -376,15 +398,20 @@ signoff-top: build/pitta_mpa/final.odb
 signoff:
 	$(MAKE) final-partition
 	$(MAKE) abstract-partition
-	$(MAKE) final-top
-	$(MAKE) handoff
-	$(MAKE) handoff-respin
-	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	rm -rf build/signoff/steps && mkdir -p build/signoff/steps
+	( $(call signoff_lane,$(SIGNOFF_PARTITION_STEPS),build/signoff/steps/partition.failed,NUM_CORES=4) ) & \
+	( $(call signoff_lane,final-top,build/signoff/steps/build.failed,NUM_CORES=$(SIGNOFF_TOP_CORES)) ) & \
+	wait
+	if [ -n "$$(cat build/signoff/steps/build.failed)" ]; then \
+		echo "signoff: the top's steps are not run, since its build failed"; \
+		echo " $(SIGNOFF_TOP_STEPS) $(SIGNOFF_RESPIN_TOP_STEPS) (not run)" > build/signoff/steps/top.failed; \
+	else \
+		( $(call signoff_lane,$(SIGNOFF_TOP_STEPS),build/signoff/steps/top.failed,SIGNOFF_CORES=7) ) & \
+		( $(call signoff_lane,$(SIGNOFF_RESPIN_TOP_STEPS),build/signoff/steps/respin_top.failed,SIGNOFF_CORES=7) ) & \
+		wait; \
+	fi
+	@failed=$$(cat build/signoff/steps/*.failed | tr -s ' \n' '  '); \
+	if [ -n "$$(echo $$failed)" ]; then echo "signoff: FAIL in $$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 # Tests

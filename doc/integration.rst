@@ -102,6 +102,8 @@ Timing views and constraints
    * - Constraints
      - ``pitta_mpa.func.sdc`` for the functional mode, ``pitta_mpa.shift.sdc`` for scan shift
 
+Each input pin's setup and hold values are tables over the transition at the pin, from 5 to 320 ps, timed with the derates from an arrival of 0 at the pin, and each input pin carries a ``max_transition`` of 320 ps, the kit's own limit. Drive the pins within it: a slower edge into a pin is outside the view, and the checks do not hold there. Each view's library comment gives the mean clock latency of the registers from each clock pin at its corner (for ``pitta_mpa``, of the top's own registers), which is what a tree balanced on the registers' mean needs; ``min_clock_tree_path`` and ``max_clock_tree_path`` give the spread.
+
 The functional mode holds ``scan_en`` at 0 by case analysis. The shift mode holds it at 1 and runs both clocks at 10 ns. The SRAMs have only a typical Liberty view, so their delays are derated by 10% at the slow and fast corners, and every figure that depends on them is an estimate.
 
 Scan

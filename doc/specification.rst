@@ -240,7 +240,7 @@ No signal crosses between the two clocks. The external delays of the ports are s
 
 Each reset pin is a synchronous input of its clock and is timed like any other port. This differs from the first plan, in which the reset bridges asserted asynchronously. An asynchronous assertion would change handshake outputs such as ``cmd_ready`` and ``axi_arvalid`` inside a cycle, so a receiver that keeps running could sample them while they change (finding R2-2 of the design review). Each pin now feeds a bridge of flops that stages the reset for its domain, and the logic behind it uses synchronous reset, since the ASAP7 scan flops have no reset pin. Every port of the domain closes from the first edge that samples the pin low and opens again from the third edge after the pin is sampled high, so outputs change only at clock edges. The top's logic and the partitions enter and leave a core reset at the same edges: a partition registers its copy of the bridge's second stage once more, so the top's own logic takes the third stage (finding R2-4). The exact edges, and what a reset of one domain alone does to the other, are given in the resets section of `Pitta-MPA interface <interface.rst>`_.
 
-The top's ``core_clk`` tree gives each partition's clock pin a latency target, the top registers' latency less the partition's own insertion delay at each corner. In the partition, the tree builder clocks each clock gate's registers through a tree of its own and balances these trees against the ungated branches only coarsely, so a gate whose registers come 20 ps or more before the registers' mean gets a tree buffer in front of its clock pin for each 20 ps. On the scan database of run 020 this brought the skew of the built tree from 65.7 to 49.1 ps at the slow corner. The rest of the skew is the SRAMs, which hang on leaves after the tree, and the far sinks' reach buffers. The short fill and configuration hops between the top and the partitions then need few hold buffers. The top's SRAMs are taken off the macro tree and hung on the register tree after clock tree synthesis.
+The top's ``core_clk`` tree gives each partition's clock pin a latency target, the top registers' mean latency less the partition's own registers' mean latency from its clock pin at each corner, which the partition's view gives in its library comment. The clock tree stage and every routed repair round delay a pin that is early against its target and the top's register tree while a pin is late. In the partition, the tree builder clocks each clock gate's registers through a tree of its own and balances these trees against the ungated branches only coarsely, so a gate whose registers come 20 ps or more before the registers' mean gets a tree buffer in front of its clock pin for each 20 ps. On the scan database of run 020 this brought the skew of the built tree from 65.7 to 49.1 ps at the slow corner. The rest of the skew is the SRAMs, which hang on leaves after the tree, and the far sinks' reach buffers. The short fill and configuration hops between the top and the partitions then need few hold buffers. The top's SRAMs are taken off the macro tree and hung on the register tree after clock tree synthesis.
 
 On the routed partition of run 029 the ``core_clk`` registers see 285.4 to 378.0 ps of insertion delay at the slow corner, a skew of 92.6 ps (79.6 ps at the fast corner). Most of the spread is the tail. The two latest registers are the ``flip_winding`` registers of contexts 0 and 1 (369.6 and 378.0 ps), each alone far from its leaf behind a reach buffer, and the gated ``g_survive`` groups follow at 358 to 359 ps. Without those two registers the spread is 74 ps. The skew may stand at this size because sign-off holds only the port registers to the mean (within 5% of the period, 47 ps for ``core_clk``), and they are within 24.0 ps, while hold inside the block is met at every corner with no hold buffer added after routing.
 
@@ -304,7 +304,7 @@ The die is a rectangle of about 3.5:1 (3.44:1 as built). The four partitions sta
 
 The sizes fit as follows with the estimates. The row is 4 x 150 + 3 x 6 + 2 x 5 = 628 um wide, within the die's 630 um, and the die is 82 + 2.7 + 92 = 176.7 um high, within 180 um. With the measured partition of 155.52 x 91.26 um, the row would be 4 x 155.52 + 3 x 6 + 2 x 5 = 650.1 um wide and the die 91.26 + 2.7 + 92 = 186.0 um high. The top then puts each partition's origin on a grid of 0.432 um in x (8 sites, 9 M5 tracks) and 8.64 um in y (32 rows), so that the partition's pins lie on the top's tracks and its edges on the top's rows. The end strips become 5.184 um, the partition pitch 161.568 um (channels of 6.048 um) and the south strip 95.04 um, and the die height is rounded up to whole rows. The die is therefore 2 x 5.184 + 3 x 161.568 + 155.52 = 650.592 um wide and 95.04 + 91.26 + 2.7 = 189.0 um high, a ratio of 3.44, with an area of 122,962 um2. The flow derives the outline from the first synthesis in the same way. It searches for the partition height at which the cells fill half the placeable area, takes the die height as that plus the two strips, the die width as 3.5 times the die height, and the partition width as the die width less the end strips and channels, divided by four.
 
-In the top strip, the command decoder sits at the west pins, the AXI port, walker and entry-buffer SRAMs at the centre of the south edge with their pins facing the walker, and the four fill registers under the four partitions' fill pins.
+In the top strip, the command decoder sits at the west pins, the AXI port, walker and entry-buffer SRAMs at the centre of the south edge with their pins facing the walker, and the four fill registers under the four partitions' fill pins. The walker is fenced midway between the mask and low descriptor SRAMs, 30 um wide at half density, from 20 um above the south edge, so that its list registers, which the command decoder loads, stay with it rather than halfway to the decoder.
 
 In the partition, the three 64x256 SRAMs stand in a row along the south edge, where the fill link enters, with their pins (all on one edge, on M4) facing the logic beside them. The fill and reference logic sits near the SRAM pins, the compactor and remap tables above the index buffers, and the raster and vertex-launch output registers along the north edge. The pass-through bus runs on M6 across the partition, from the SRAM row up, with ``fab_in`` and ``fab_out`` pins at the same heights on the west and east edges. The pins take every other M6 track between the partition's own M6 supply straps (pairs every 4.32 um), so that the top can draw M6 straps at the same heights across the channels and end strips, between the bus wires.
 

@@ -73,6 +73,11 @@ export PLACE_DENSITY = 0.55
 # density
 export FILL_FENCE_WIDTH = 40.0
 export FILL_FENCE_DENSITY = 0.5
+
+# List walker fence between the mask and low descriptor SRAMs, 30 um wide,
+# from 20 um up, above the AXI read registers
+export WALKER_FENCE_WIDTH = 30.0
+export WALKER_FENCE_Y = 20.0
 export SPARE_GRID = 30.0
 export SPARE_NORTH_PITCH = 45.0
 export SPARE_REACH = 25.0

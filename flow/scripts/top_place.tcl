@@ -129,6 +129,25 @@ set fab_insts [lmap inst [$block getInsts] {
 set box [[[lindex $partitions end] findITerm fab_clk] getBBox]
 fence_instances fab_bridge_fence $fab_insts [ord::dbu_to_microns [$box xMin]] [expr {$row_bottom - 8.1}] 8.0 2.7
 
+# Fence the list walker between the SRAMs that face it
+#
+# The plan puts the walker between the mask and low descriptor SRAMs, whose
+# pins face it. Left free, the placer drew 153 of its 611 cells, the list
+# registers that the command decoder loads, west to x 140 to 185 um, and
+# run 037's routed walker had its centre at x 287 um, 2.3 um west of the
+# mask SRAM's pin edge (check_floorplan, 'SRAM pins face walker'). The
+# fence stands midway between the two SRAMs, above the AXI read registers'
+# rows, at the fill fences' density.
+set mask_box [[$block findInst u_entry_buffer.u_mask_ram.u_ram] getBBox]
+set low_box [[$block findInst u_entry_buffer.u_descriptor_low_ram.u_ram] getBBox]
+set walker_insts [lmap inst [$block getInsts] {
+  expr {[string match u_list_walker.* [$inst getName]] ? $inst : [continue]}
+}]
+set width $::env(WALKER_FENCE_WIDTH)
+set height [expr {ceil([instance_area $walker_insts] / $::env(FILL_FENCE_DENSITY) / $width / 0.27) * 0.27}]
+set centre [ord::dbu_to_microns [expr {([$mask_box xMax] + [$low_box xMin]) / 2}]]
+fence_instances walker_fence $walker_insts $centre $::env(WALKER_FENCE_Y) $width $height
+
 # Place globally
 global_placement -routability_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement

@@ -47,6 +47,13 @@ openroad_stage = $(call orfs,$(1),$(2)) run \
 	RUN_SCRIPT=$(PROJECT_ROOT)/$(3) \
 	RUN_LOG_NAME_STEM=$(4)
 
+# Write views at the three corners, each in a session of its own, side by
+# side (1 config, 2 build folder, 3 script, 4 log name's prefix, 5 further
+# settings); each session names its corner in ABSTRACT_CORNER.
+each_corner = pids=""; for corner in slow fast typical; do \
+		$(call openroad_stage,$(1),$(2),$(3),$(4)$$corner) ABSTRACT_CORNER=$$corner $(5) & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
+
 # A routed repair round (1 config, 2 build folder, 3 script, 4 output
 # database's name, 5 further settings)
 #
@@ -442,10 +449,7 @@ $(VIEWS_BUILD)/views.key: $(PARTITION_BUILD)/final.odb FORCE
 
 $(PARTITION_VIEWS_FILES) &: $(VIEWS_BUILD)/views.key
 	@echo "abstract mpa_partition: views from $(PARTITION_BUILD)/final.odb, the three corners side by side"
-	pids=""; for corner in slow fast typical; do \
-		$(call openroad_stage,$(PARTITION_BACKEND),$(PARTITION_BUILD),flow/scripts/abstract_partition.tcl,abstract_$$corner) \
-			ABSTRACT_CORNER=$$corner VIEWS_BUILD=$(abspath $(VIEWS_BUILD)) & pids="$$pids $$!"; \
-	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
+	$(call each_corner,$(PARTITION_BACKEND),$(PARTITION_BUILD),flow/scripts/abstract_partition.tcl,abstract_,VIEWS_BUILD=$(abspath $(VIEWS_BUILD)))
 
 .PHONY: abstract-partition
 abstract-partition: $(PARTITION_VIEWS_FILES)

@@ -167,11 +167,9 @@ $(TOP_HANDOFF_VIEWS)/views.key: $(TOP_BUILD)/final.odb FORCE
 		$(TOP_COMMON) constraints/pitta_mpa.func.sdc $(TOP_VIEWS_BUILD)/mpa_partition_typical.lib $(TOP_VIEWS))
 
 $(TOP_VIEWS_FILES) &: $(TOP_HANDOFF_VIEWS)/views.key
-	@echo "abstract pitta_mpa: views from $(TOP_BUILD)/final.odb"
-	for corner in slow fast typical; do \
-		$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_views.tcl,views_$$corner) \
-			ABSTRACT_CORNER=$$corner VIEWS_BUILD=$(abspath $(TOP_HANDOFF_VIEWS)) PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)); \
-	done
+	@echo "abstract pitta_mpa: views from $(TOP_BUILD)/final.odb, the three corners side by side"
+	$(call each_corner,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_views.tcl,views_,\
+		VIEWS_BUILD=$(abspath $(TOP_HANDOFF_VIEWS)) PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)))
 
 .PHONY: views-top
 views-top: $(TOP_VIEWS_FILES)

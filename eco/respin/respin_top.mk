@@ -21,11 +21,9 @@ $(RESPIN_VIEWS_BUILD)/views.key: $(RESPIN_BUILD)/final.odb FORCE
 		$(PARTITION_BACKEND_COMMON) constraints/mpa_partition.func.sdc)
 
 $(RESPIN_VIEWS_FILES) &: $(RESPIN_VIEWS_BUILD)/views.key
-	@echo "abstract respin: views from $(RESPIN_BUILD)/final.odb"
-	for corner in slow fast typical; do \
-		$(call openroad_stage,$(PARTITION_BACKEND),$(RESPIN_BUILD),flow/scripts/abstract_partition.tcl,abstract_$$corner) \
-			ABSTRACT_CORNER=$$corner VIEWS_BUILD=$(abspath $(RESPIN_VIEWS_BUILD)); \
-	done
+	@echo "abstract respin: views from $(RESPIN_BUILD)/final.odb, the three corners side by side"
+	$(call each_corner,$(PARTITION_BACKEND),$(RESPIN_BUILD),flow/scripts/abstract_partition.tcl,abstract_,\
+		VIEWS_BUILD=$(abspath $(RESPIN_VIEWS_BUILD)))
 
 abstract-respin-partition: $(RESPIN_VIEWS_FILES)
 
@@ -71,11 +69,8 @@ $(RESPIN_TOP_VIEWS)/views.key: $(RESPIN_VIEWS_FILES) FORCE
 
 $(RESPIN_TOP_VIEWS_FILES) &: $(RESPIN_TOP_VIEWS)/views.key
 	@echo "abstract respin top: views from $(TOP_BUILD)/final.odb with the views in $(RESPIN_VIEWS_BUILD)"
-	for corner in slow fast typical; do \
-		$(call openroad_stage,$(TOP_BACKEND),$(RESPIN_TOP_BUILD),flow/scripts/top_views.tcl,views_$$corner) \
-			ABSTRACT_CORNER=$$corner VIEWS_BUILD=$(abspath $(RESPIN_TOP_VIEWS)) PARTITION_VIEWS=$(abspath $(RESPIN_VIEWS_BUILD)) \
-			LEVEL_BUILD=$(abspath $(TOP_BUILD)); \
-	done
+	$(call each_corner,$(TOP_BACKEND),$(RESPIN_TOP_BUILD),flow/scripts/top_views.tcl,views_,\
+		VIEWS_BUILD=$(abspath $(RESPIN_TOP_VIEWS)) PARTITION_VIEWS=$(abspath $(RESPIN_VIEWS_BUILD)) LEVEL_BUILD=$(abspath $(TOP_BUILD)))
 
 views-respin-top: $(RESPIN_TOP_VIEWS_FILES)
 

@@ -74,9 +74,13 @@ export PLACE_DENSITY = 0.55
 export FILL_FENCE_WIDTH = 40.0
 export FILL_FENCE_DENSITY = 0.5
 
-# List walker fence between the mask and low descriptor SRAMs, 30 um wide,
-# from 20 um up, above the AXI read registers
-export WALKER_FENCE_WIDTH = 30.0
+# List walker fence between the mask and low descriptor SRAMs, left out
+# (width 0): at the clock tree stage of run 038, a fence 30 um wide from
+# 20 um up gave setup -118.7 ps (TNS -8593 ps) at the slow corner, and from
+# 45 um up -53.0 ps (TNS -427 ps), against -24.2 ps (TNS -72 ps) without
+# it, on the paths from the partitions' fill_ready to the fill buffers'
+# clock gates, which the fence pushed apart.
+export WALKER_FENCE_WIDTH = 0
 export WALKER_FENCE_Y = 20.0
 export SPARE_GRID = 30.0
 export SPARE_NORTH_PITCH = 45.0

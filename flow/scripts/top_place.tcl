@@ -144,9 +144,13 @@ set walker_insts [lmap inst [$block getInsts] {
   expr {[string match u_list_walker.* [$inst getName]] ? $inst : [continue]}
 }]
 set width $::env(WALKER_FENCE_WIDTH)
-set height [expr {ceil([instance_area $walker_insts] / $::env(FILL_FENCE_DENSITY) / $width / 0.27) * 0.27}]
+set height [expr {$width > 0 ? ceil([instance_area $walker_insts] / $::env(FILL_FENCE_DENSITY) / $width / 0.27) * 0.27 : 0}]
 set centre [ord::dbu_to_microns [expr {([$mask_box xMax] + [$low_box xMin]) / 2}]]
-fence_instances walker_fence $walker_insts $centre $::env(WALKER_FENCE_Y) $width $height
+if {$width > 0} {
+  fence_instances walker_fence $walker_insts $centre $::env(WALKER_FENCE_Y) $width $height
+} else {
+  puts "fence: walker_fence left out (WALKER_FENCE_WIDTH 0)"
+}
 
 # Place globally
 global_placement -routability_driven -density $::env(PLACE_DENSITY)

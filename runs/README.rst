@@ -344,5 +344,14 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 0
      - 0
      - 6,477.4
+   * - `038 <038-top-on-slew-indexed-views.rst>`_
+     - top
+     - global route; detailed route down to 1 violation after 37 iterations (still running when recorded)
+     - -57.4 / +56.0
+     - -157.3
+     - +1.3 ps
+     - 0
+     - 1 (M3 spacing to VSS at the AXI pins)
+     - not recorded
 
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

@@ -104,7 +104,7 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/cts.key
 		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD))
 
 $(TOP_BUILD)/global_route.key: $(TOP_BUILD)/6_cts.odb FORCE
-	@$(call content_key,,$(TOP_BUILD)/6_cts.odb flow/scripts/top_global_route.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
+	@$(call content_key,,$(TOP_BUILD)/6_cts.odb flow/scripts/top_global_route.tcl flow/scripts/top_clock.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/global_route.key
 	@echo "global route pitta_mpa: log in $(TOP_BUILD)/orfs/logs"

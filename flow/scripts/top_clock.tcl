@@ -226,6 +226,27 @@ proc balance_partition_clock {clock insertion partitions root_pins cell toleranc
   puts "clock tree: $added delay cells on $clock"
 }
 
+# Delay each partition pin that is early against its target
+#
+# A pin whose weighted error sum is more than the tolerance early gets one
+# delay cell for each step ps of the sum in front of the repeater that
+# drives it. The cells are named NAME_N from N = FIRST on, and the number
+# of cells added is returned.
+proc delay_early_partition_pins {clock insertion partitions cell tolerance step label name first} {
+  set sums [partition_clock_sums $clock $insertion $partitions $label]
+  set added 0
+  dict for {partition sum} $sums {
+    if {$sum >= -$tolerance} continue
+    set driver [partition_pin_driver $partition $clock]
+    lassign [lmap value [box_centre [$driver getBBox]] {ord::dbu_to_microns $value}] x y
+    for {set index 0} {$index < max(1, round(-$sum / $step))} {incr index} {
+      insert_clock_buffer $cell [$driver getName]/A [list $x $y] clock_${partition}_${clock}_${name}_[expr {$first + $added}]
+      incr added
+    }
+  }
+  return $added
+}
+
 # Repeater that drives a partition's clock pin
 proc partition_pin_driver {partition clock} {
   set net [[[[ord::get_db_block] findInst $partition] findITerm $clock] getNet]

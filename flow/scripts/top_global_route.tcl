@@ -58,18 +58,9 @@ foreach clock {core_clk fab_clk} {
   set insertion [dict map {corner view} $views {view_insertion $view $clock}]
   set added 0
   for {set round 1} {$round <= 6} {incr round} {
-    set sums [partition_clock_sums $clock $insertion $partitions "routed round $round"]
-    set moves 0
-    dict for {partition sum} $sums {
-      if {$sum >= -$tolerance} continue
-      set driver [partition_pin_driver $partition $clock]
-      lassign [lmap value [box_centre [$driver getBBox]] {ord::dbu_to_microns $value}] x y
-      for {set index 0} {$index < max(1, round(-$sum / (2.0 * $tolerance)))} {incr index} {
-        insert_clock_buffer $delay_buffer [$driver getName]/A [list $x $y] clock_${partition}_${clock}_routed_delay_$added
-        incr added
-      }
-      incr moves
-    }
+    set moves [delay_early_partition_pins $clock $insertion $partitions $delay_buffer $tolerance [expr {2.0 * $tolerance}] \
+      "routed round $round" routed_delay $added]
+    incr added $moves
     if {!$moves} break
     global_route -start_incremental
     detailed_placement

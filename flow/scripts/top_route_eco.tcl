@@ -103,17 +103,8 @@ foreach clock {core_clk fab_clk} {
   # over all registers, 71% of them in the partitions, came 26 ps before
   # the top's own at the slow corner. Each early pin gets delay cells in
   # front of the repeater that drives it, as in the clock tree stage.
-  set sums [partition_clock_sums $clock $insertion $partitions "extracted pins"]
-  set added 0
-  dict for {partition sum} $sums {
-    if {$sum >= -$tolerance} continue
-    set driver [partition_pin_driver $partition $clock]
-    lassign [lmap value [box_centre [$driver getBBox]] {ord::dbu_to_microns $value}] x y
-    for {set index 0} {$index < max(1, round(-$sum / $step))} {incr index} {
-      insert_clock_buffer $delay_buffer [$driver getName]/A [list $x $y] clock_${partition}_${clock}_${output}_pin_delay_$added
-      incr added
-    }
-  }
+  set added [delay_early_partition_pins $clock $insertion $partitions $delay_buffer $tolerance $step \
+    "extracted pins" ${output}_pin_delay 0]
   report_partition_clocks $clock $insertion $partitions extracted
   puts "clock tree: $added delay cells in front of the $clock partition pins"
   incr delay_cells $added

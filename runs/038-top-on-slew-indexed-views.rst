@@ -65,6 +65,11 @@ Partition sign-off on the new views
 
 The partition's sign-off reads its views, so it was run again on run 031's final database with the new views: ``signoff run signoff/mpa_partition.toml -j 3 --record`` gave ``SIGNOFF PASS mpa_partition: 28 passed`` (commit ``f740e94``, out folder ``build/signoff/partition_038``, and again into ``build/signoff/partition`` at ``8513a35``, where the top's run reads it). The respin partition's views were written again (10 min, 2 threads a corner) and ``signoff run signoff/mpa_partition-respin.toml -j 3 --record`` gave ``SIGNOFF PASS mpa_partition-respin: 29 passed``.
 
+Respin top, layer XOR
+---------------------
+
+``make respin-top NUM_CORES=3`` streamed run 037's top DEF with the respin partition's GDS (32 s) and compared the two top GDS files with ``scripts/layer_xor.py`` (about 40 minutes): ``PASS, every layer through M1 is identical``; M2 to M6 and the vias between them differ (for example M2 300 XOR polygons over 1.53 um2, M3 292 over 3.45 um2, M6 64 over 10.47 um2), while V1, V6 and M7 are the same. The respin top's views and its sign-off run were not made.
+
 What is left
 ------------
 

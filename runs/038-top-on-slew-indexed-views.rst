@@ -70,6 +70,11 @@ Respin top, layer XOR
 
 ``make respin-top NUM_CORES=3`` streamed run 037's top DEF with the respin partition's GDS (32 s) and compared the two top GDS files with ``scripts/layer_xor.py`` (about 40 minutes): ``PASS, every layer through M1 is identical``; M2 to M6 and the vias between them differ (for example M2 300 XOR polygons over 1.53 um2, M3 292 over 3.45 um2, M6 64 over 10.47 um2), while V1, V6 and M7 are the same. The respin top's views and its sign-off run were not made.
 
+Trial: a repeater beside each entry gate's enable
+--------------------------------------------------
+
+The global route stage was run again from this run's clock tree database (``build/pitta_mpa_e``, 12 threads) with a script that differs from ``flow/scripts/top_global_route.tcl`` only in one step before the repair: a BUFx6f inserted in front of each of the eight entry clock gates' ``ENA`` pins, placed at the gate. The script was a trial outside the repository and is not committed. After the first repair the worst setup was -33.8 ps (against -58.1 ps without the repeaters), and -32.2 ps (TNS -157.9 ps) after the second repair round, hold +8.4 ps at slow and +6.0 ps at fast: the repeaters give about 25 ps of the 57 ps needed, so they are one part of the fix and not all of it.
+
 What is left
 ------------
 

@@ -346,7 +346,7 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 6,477.4
    * - `038 <038-top-on-slew-indexed-views.rst>`_
      - top
-     - global route; detailed route down to 1 violation after 37 iterations (still running when recorded)
+     - global route; detailed route down to 1 violation after 37 iterations, stopped after 44
      - -57.4 / +56.0
      - -157.3
      - +1.3 ps

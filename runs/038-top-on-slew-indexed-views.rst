@@ -58,7 +58,7 @@ Clock tree and global route, slow corner (run 036 for comparison)::
 
 The global route's worst paths all start at ``u_partition3/fill_ready`` (485.1 ps from the partition's clock pin into 26.5 fF) and end at entry clock gates of the fill buffers of partitions 0, 2 and 3 (-57.4, -45.6, -27.7, -9.9 and -8.9 ps). With the partition pins on target, partition 3's pin is clocked at 339.9 ps and partition 0's entry gate at 350.0 ps; the gate's enable arrives over 250 um from the distributor logic with 102 ps of slew, which costs 79.1 ps of setup time at the ICG.
 
-Detailed routing (12 threads) came down from 23,049 violations after its first iteration to 4 after the 21st, 2 after the 33rd and 1 after the 37th, and has held that one since: an M3 spacing marker between net ``_07147_`` and VSS at (304.29, 1.06) um, among the AXI read-data pins on the south edge, where the 10th iteration's report listed 10 M2 shorts between ``axi_rdata`` nets and their hold buffers' nets. The stage fails on any violation left and writes ``8_route_violations.odb``; it was stopped in its stubborn-tile iterations (about 5 minutes each, up to 64), after 44 iterations, to free the machine for the trial below, so no routed database, repair round, final database, sign-off run or flat timing exists for this run.
+Detailed routing (12 threads) came down from 23,049 violations after its first iteration to 4 after iteration 21, 2 after iteration 33 and 1 after iteration 37 (the router's numbers, from 0), and held that one since: an M3 spacing marker between net ``_07147_`` and VSS at (304.29, 1.06) um, among the AXI read-data pins on the south edge, where the 10th iteration's report listed 10 M2 shorts between ``axi_rdata`` nets and their hold buffers' nets. The stage fails on any violation left and writes ``8_route_violations.odb``; it was stopped in its stubborn-tile iterations (about 5 minutes each, up to 64), after 44 iterations (the last, number 43, with 1 violation), to free the machine for the trial below, so no routed database, repair round, final database, sign-off run or flat timing exists for this run.
 
 Partition sign-off on the new views
 -----------------------------------

@@ -73,7 +73,7 @@ Respin top, layer XOR
 Trial: a repeater beside each entry gate's enable
 --------------------------------------------------
 
-The global route stage was run again from this run's clock tree database (``build/pitta_mpa_e``, 12 threads) with a script that differs from ``flow/scripts/top_global_route.tcl`` only in one step before the repair: a BUFx6f inserted in front of each of the eight entry clock gates' ``ENA`` pins, placed at the gate. The script was a trial outside the repository and is not committed. After the first repair the worst setup was -33.8 ps (against -58.1 ps without the repeaters), and -32.2 ps (TNS -157.9 ps) after the second repair round, hold +8.4 ps at slow and +6.0 ps at fast: the repeaters give about 25 ps of the 57 ps needed, so they are one part of the fix and not all of it.
+The global route stage was run again from this run's clock tree database (``build/pitta_mpa_e``, 12 threads) with a script that differs from ``flow/scripts/top_global_route.tcl`` only in one step before the repair: a BUFx6f inserted in front of each of the eight entry clock gates' ``ENA`` pins, placed at the gate. The script was a trial outside the repository and is not committed. After the first repair the worst setup was -33.8 ps (against -58.1 ps without the repeaters), -32.2 ps (TNS -157.9 ps) after the second repair round, and at the stage's end -33.2 ps (TNS -1,562.8 ps) with hold +8.4 ps at slow and -13.0 ps on one endpoint at fast: the repeaters give about 25 ps of the 57 ps needed, so they are one part of the fix and not all of it.
 
 What is left
 ------------

@@ -8,7 +8,7 @@ Cause: the views' input checks
 
 In run 037's flat timing the configuration bit ``u_cmd_decoder.partition_config[0]`` reached ``u_partition3/cfg_word[0]`` over a long wire from an INVx5, and the partition's first buffer behind the pin (``hold5326``) took 618.1 ps. The partition's Liberty view gave each input one scalar setup and hold value, timed with the SDC's BUFx4 driving cell on the pin, and no ``max_transition``: neither the top's repair nor its sign-off could see a slow edge into the pin. The driving cell's own delay was also counted into each check value, which makes the hold values optimistic by that delay.
 
-``flow/scripts/views.tcl`` now leaves every input's driving cell out of the abstract constraints, times each input check with the derates from an arrival of 0 at the pin at six transitions (5, 20, 50, 100, 200 and 320 ps), writes the values as a table over ``constrained_pin_transition``, and gives each input pin a ``max_transition`` of 320 ps, the kit's ``default_max_transition``. For ``cfg_word[0]`` at the slow corner the setup value runs from -107.7 ps at 5 ps to -45.5 ps at 320 ps (the old scalar: -101.9 ps). The partition's three views are now written side by side (7 min, against 18 min one after another).
+``flow/scripts/views.tcl`` now leaves every input's driving cell out of the abstract constraints, times each input check with the derates from an arrival of 0 at the pin at six transitions (5, 20, 50, 100, 200 and 320 ps), writes the values as a table over ``constrained_pin_transition``, and gives each input pin a ``max_transition`` of 320 ps, the kit's ``default_max_transition``. For ``cfg_word[0]`` at the slow corner the setup value runs from -107.7 ps at 5 ps to -45.5 ps at 320 ps (the old scalar: -101.9 ps). The partition's three views are now written side by side (7 min, against 18 min one after another); ``make abstract-partition`` at ``cdbaed6``, after later comment edits of the view scripts, wrote the same four files byte for byte in 5 min 48 s.
 
 Link timing on run 037's top, before and after
 ----------------------------------------------

@@ -23,6 +23,13 @@ export CTS_WIRE_LAYER = M5
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 25
 export CTS_SINK_REACH = 35
+# A clock gate over more than CTS_GATE_GROUP registers is split into copies
+# that clock at most that many each (top_clock.tcl, split_clock_gates).
+export CTS_GATE_GROUP = 64
+# Registers behind a clock gate whose mean comes more than
+# GATE_CLOCK_TOLERANCE ps before the clock's mean get delay cells in front
+# of the gate (top_clock.tcl, delay_early_gates).
+export GATE_CLOCK_TOLERANCE = 12
 export PARTITION_CLOCK_SPACING = 60
 export PARTITION_CLOCK_TOLERANCE = 12
 export PARTITION_CLOCK_WEIGHT_SLOW = 1.0

@@ -58,6 +58,282 @@ proc hang_on_leaf {iterm leaves} {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# Split the clock gates that clock more than group registers
+#
+# A gate over many registers gets a deep tree of its own, and the tree
+# builder then hangs the gate near the root to keep its registers on time,
+# which leaves the gate's enable little of the cycle. In run 038 the fill
+# buffers' entry gates clocked 520 registers each over three buffer levels,
+# stood at 336 ps of the registers' 600 and missed setup by 24 ps at the
+# clock tree stage, from the partitions' fill_ready. Each such gate's
+# registers are halved along their longer extent until every group has at
+# most group registers, and each group after the first gets a copy of the
+# gate at its centre, on the same clock, enable and test enable.
+proc split_clock_gates {group} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [box_centre [$iterm getBBox]] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] <= $group || [llength [$gated getBTerms]]} continue
+    set groups [halve_sinks $sinks $group]
+    set index 0
+    foreach members $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $members {
+        lassign $sink iterm x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {$sum_x / [llength $members]}]
+      set y [expr {$sum_y / [llength $members]}]
+      if {$index == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block $master "[$inst getName]_split_$index"]
+        set net [odb::dbNet_create $block "[$gated getName]_split_$index"]
+        $net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        [$gate findITerm GCLK] connect $net
+        foreach sink $members {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr copies
+      }
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+    puts "clock tree: [$inst getName] split into $index gates over [llength $sinks] registers"
+  }
+  global_connect
+  puts "clock tree: $copies clock gate copies"
+  return $copies
+}
+
+# Halve a list of {iterm x y} sinks along its longer extent until every
+# part has at most group sinks
+proc halve_sinks {sinks group} {
+  if {[llength $sinks] <= $group} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve_sinks [lrange $sorted 0 [expr {$half - 1}]] $group] \
+    [halve_sinks [lrange $sorted $half end] $group]]
+}
+
+# Register clock pins behind a clock gate, through its tree buffers
+proc gated_clock_pins {gate} {
+  set pins {}
+  set net [[$gate findITerm GCLK] getNet]
+  set nets [expr {$net eq "NULL" ? {} : [list $net]}]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $pins
+}
+
+# Bring the registers behind each clock gate to the clock's mean
+#
+# The tree builder hangs each gate on a leaf of the register tree and
+# balances below the gate, so a gate's registers can come early, and the
+# gate's enable then has the less time. In run 039's first tree, 64
+# registers behind one split entry gate stood 36 ps before the mean of
+# 536 ps at the slow corner, and 33 behind another 91 ps before it, on
+# gates whose enables missed setup by 33 and 52 ps. A gate whose
+# registers' mean lies more than tolerance before the clock's mean gets a
+# delay cell in front of its clock pin, one a round, shared by the early
+# gates on one net.
+proc delay_early_gates {clock cell tolerance rounds} {
+  set block [ord::get_db_block]
+  set gates [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pins [gated_clock_pins $inst]
+    if {[llength $pins]} {
+      dict set gates [$inst getName] $pins
+    }
+  }
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $clock slow]
+    set early [dict create]
+    set offsets {}
+    dict for {gate pins} $gates {
+      set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $gate/CLK] vertices] 0] rise]
+      if {![dict exists $arrivals $clock]} continue
+      set times [lmap pin $pins {dict get [pin_latency $pin $clock] slow}]
+      set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+      lappend offsets $offset
+      if {$offset < -$tolerance} {
+        set iterm [[$block findInst $gate] findITerm CLK]
+        dict lappend early [[$iterm getNet] getName] $iterm
+      }
+    }
+    if {![llength $offsets]} break
+    puts [format "clock tree: %s gates, round %d, registers' means %+.1f to %+.1f ps from the clock's mean at the slow corner, %d early gates" \
+      $clock $round [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+      [tcl::mathop::+ 0 {*}[lmap {net iterms} $early {llength $iterms}]]]
+    if {![dict size $early]} break
+    dict for {net iterms} $early {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        lassign [box_centre [$iterm getBBox]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $iterms]}]] \
+        [ord::dbu_to_microns [expr {$sum_y / [llength $iterms]}]]]
+      set loads [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}]
+      set name clock_${clock}_gate_delay_$added
+      insert_buffer -buffer_cell $cell -load_pins $loads -location $location -buffer_name $name -net_name ${name}_net
+      [[lindex $iterms 0] getNet] setSigType CLOCK
+      incr added
+    }
+  }
+  puts "clock tree: $added gate delay cells on $clock"
+}
+
+# Bring early port registers into the port skew window
+#
+# Sign-off holds each register on a port path within 5% of the period
+# (47 ps on core_clk) of the clock's mean arrival at the registers. In
+# run 036 the 267 port registers behind clkbuf_4_12__f_core_clk_regs (the
+# AXI read data) were clocked 47 to 55 ps before the mean at the slow
+# corner, since the gated fill-buffer trees, over half the registers,
+# arrive 20 to 36 ps after it. A branch whose port registers come earlier
+# than port_early (35 ps) gets delay cells in front of the buffer that drives
+# their leaf buffers, one at a time, while its earliest port register is
+# still before port_target (25 ps) and its latest is not yet after it. A late
+# branch is listed and left alone, since only the rest of the tree could
+# be delayed for it.
+#
+# cell is the delay cell, label goes into the cells' names, most is the
+# most cells a branch gets, and estimate asks for placement parasitics
+# after each cell, where no extracted ones are read.
+proc port_registers {} {
+  set registers {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $registers]
+}
+# The buffer two stages in front of a clock pin: the one that drives its leaf buffer
+proc clock_branch {iterm} {
+  set inst "NULL"
+  set net [$iterm getNet]
+  for {set stage 0} {$stage < 2 && $net ne "NULL"} {incr stage} {
+    set inst "NULL"
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        set inst [$load getInst]
+      }
+    }
+    if {$inst eq "NULL" || [$inst findITerm A] eq "NULL"} {
+      return "NULL"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [expr {[string match BUF* [[$inst getMaster] getName]] ? $inst : "NULL"}]
+}
+proc branch_offsets {clock pins} {
+  set mean [mean_clock_arrival $clock slow]
+  set offsets [lmap pin $pins {expr {[dict get [pin_latency $pin $clock] slow] - $mean}}]
+  return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+proc delay_early_port_branches {cell label most estimate} {
+  set port_early 35.0
+  set port_target 25.0
+  set block [ord::get_db_block]
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  set port_delay_cells 0
+  set branches [dict create]
+  foreach name [port_registers] {
+    set pin [get_pins -quiet $name/CLK]
+    if {![llength $pin]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set clocks [get_property [get_pins $name/CLK] clocks]
+    if {[llength $clocks] != 1} continue
+    set clock [get_full_name $clocks]
+    set branch [clock_branch $iterm]
+    if {$branch eq "NULL"} continue
+    dict lappend branches [list $clock [$branch getName]] $name/CLK
+  }
+  dict for {key pins} $branches {
+    lassign $key clock branch
+    lassign [branch_offsets $clock $pins] earliest latest
+    if {$latest > $port_early} {
+      puts [format "port skew: %s branch %s has port registers %.1f to %+.1f ps from the mean at the slow corner, late, left alone" \
+        $clock $branch $earliest $latest]
+    }
+    if {$earliest >= -$port_early} continue
+    set first_offset $earliest
+    set added 0
+    while {$earliest < -$port_target && $latest < $port_target && $added < $most} {
+      set inst [$block findInst $branch]
+      lassign [box_centre [$inst getBBox]] x y
+      set input [[[$inst findITerm A] getNet] getName]
+      insert_clock_buffer $cell $branch/A [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 2000}]]] \
+        clock_${clock}_${label}_port_delay_$port_delay_cells
+      incr port_delay_cells
+      incr added
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
+      lassign [branch_offsets $clock $pins] earliest latest
+    }
+    puts [format "port skew: %s branch %s, %d port registers from %+.1f to %+.1f ps at the slow corner, %d delay cells" \
+      $clock $branch [llength $pins] $first_offset $earliest $added]
+  }
+  puts "port skew: $port_delay_cells delay cells"
+}
+
 # Insertion delay of the partition's clock pin in one corner's view, in ps
 #
 # The view's comment gives its registers' mean clock latency from each

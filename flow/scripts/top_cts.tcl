@@ -35,6 +35,10 @@ foreach macro [block_macros] {
 set partitions [lsort $partitions]
 puts "clock tree: [llength $srams] SRAM and [expr {2 * [llength $partitions]}] partition clock pins taken off the tree"
 
+# Split the large clock gates, and legalize their copies
+split_clock_gates $::env(CTS_GATE_GROUP)
+detailed_placement
+
 # Build the register trees
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
@@ -181,6 +185,10 @@ foreach clock $clocks {
   }
 }
 set_propagated_clock [all_clocks]
+foreach clock $clocks {
+  delay_early_gates $clock $delay_buffer $::env(GATE_CLOCK_TOLERANCE) 8
+}
+delay_early_port_branches $delay_buffer cts 8 1
 foreach clock $clocks {
   balance_partition_clock $clock [dict get $insertion $clock] $partitions [dict get $root_pins $clock] \
     $delay_buffer $::env(PARTITION_CLOCK_TOLERANCE)

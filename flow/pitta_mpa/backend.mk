@@ -26,6 +26,9 @@ export CTS_SINK_REACH = 35
 # A clock gate over more than CTS_GATE_GROUP registers is split into copies
 # that clock at most that many each (top_clock.tcl, split_clock_gates).
 export CTS_GATE_GROUP = 64
+# Where the copies stand: group (at their registers' centre) or gate (where
+# the gate stood)
+export CTS_GATE_PLACE = gate
 # Registers behind a clock gate whose mean comes more than
 # GATE_CLOCK_TOLERANCE ps before the clock's mean get delay cells in front
 # of the gate (top_clock.tcl, delay_early_gates).

@@ -68,8 +68,17 @@ proc hang_on_leaf {iterm leaves} {
 # clock tree stage, from the partitions' fill_ready. Each such gate's
 # registers are halved along their longer extent until every group has at
 # most group registers, and each group after the first gets a copy of the
-# gate at its centre, on the same clock, enable and test enable.
-proc split_clock_gates {group} {
+# gate, on the same clock, enable and test enable. place is "group" (each
+# gate at its group's centre) or "gate" (every copy where the gate stood,
+# which keeps the enable's net short). The gate and its copies take the
+# SLVT cell, whose enable setup is about 18 ps below the RVT cell's at the
+# slow corner (ICGx1, 67.5 against 49.1 ps at the same edges). The test
+# enable pins of a gate and its copies get a buffer of their own (cell)
+# where the gate stood, fed from the gate's net of the scan enable's tree:
+# in run 039's first global route that net, a leaf of the tree, reached
+# 72 copies' pins with up to 616 ps of slew, and repair leaves it alone
+# while case analysis holds scan_en.
+proc split_clock_gates {group place cell} {
   set block [ord::get_db_block]
   set copies 0
   foreach inst [$block getInsts] {
@@ -85,6 +94,23 @@ proc split_clock_gates {group} {
     }
     if {[llength $sinks] <= $group || [llength [$gated getBTerms]]} continue
     set groups [halve_sinks $sinks $group]
+    lassign [$inst getLocation] gate_x gate_y
+    set fast_name [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] _ASAP7_75t_SL]
+    set fast [[ord::get_db] findMaster $fast_name]
+    if {$fast eq "NULL"} {
+      stage_fail "no master $fast_name"
+    }
+    $inst swapMaster $fast
+    set master $fast
+    set se_name "[$inst getName]_se"
+    set se_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${se_name}_buffer]
+    set se_net [odb::dbNet_create $block $se_name]
+    [$se_buffer findITerm A] connect [[$inst findITerm SE] getNet]
+    [$inst findITerm SE] disconnect
+    [$inst findITerm SE] connect $se_net
+    [$se_buffer findITerm Y] connect $se_net
+    $se_buffer setLocation $gate_x $gate_y
+    $se_buffer setPlacementStatus PLACED
     set index 0
     foreach members $groups {
       set sum_x 0
@@ -113,7 +139,11 @@ proc split_clock_gates {group} {
         }
         incr copies
       }
-      $gate setLocation $x $y
+      if {$place eq "group"} {
+        $gate setLocation $x $y
+      } else {
+        $gate setLocation $gate_x $gate_y
+      }
       $gate setPlacementStatus PLACED
       incr index
     }

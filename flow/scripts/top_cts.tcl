@@ -36,7 +36,15 @@ set partitions [lsort $partitions]
 puts "clock tree: [llength $srams] SRAM and [expr {2 * [llength $partitions]}] partition clock pins taken off the tree"
 
 # Split the large clock gates, and legalize their copies
-split_clock_gates $::env(CTS_GATE_GROUP)
+#
+# The scan enable is freed while the split nets are repaired, as at
+# placement, since repair leaves alone a net that case analysis holds.
+split_clock_gates $::env(CTS_GATE_GROUP) $::env(CTS_GATE_PLACE) BUFx4f_ASAP7_75t_$flavour
+detailed_placement
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Build the register trees

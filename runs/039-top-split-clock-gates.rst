@@ -1,0 +1,46 @@
+Top clock tree with split clock gates, gate delays and SLVT gates
+================================================================
+
+Run 038 rebuilt the top on the slew-indexed partition views with the partition clock pins balanced on the registers' mean, and its global route missed setup by 57.4 ps on the paths from ``u_partition3/fill_ready`` to the fill buffers' entry clock gates. This run finds why those gates stood so early on the tree, changes the top's clock tree stage, and rebuilds the top from run 038's placement (``build/pitta_mpa_c``, whose ``4_place.odb`` is run 038's).
+
+Cause: the entry gates' place on the tree
+-----------------------------------------
+
+Read on run 038's clock tree database (placement parasitics, slow corner): each of the eight entry gates (``u_distributor.g_partition[P].u_fill_buffer.g_entry[I].u_entry_gate.u_gate``) clocks 516 registers through one buffer, four buffers and 35 leaf buffers below it, and the tree builder hung the gate on a reach buffer one level under the root: its clock pin at 336 ps, the registers' mean at about 600 ps. The enable path from ``u_partition3/fill_ready`` (partition pin at 294.6 ps, pin to output 484 ps in the view) runs about 250 um to the return path's logic at x 300 um and on to the gates, and arrived at 1205.1 ps against a required time of 1180.9 ps (ICG setup 70.4 ps): -24.2 ps at the clock tree stage, -57.4 ps at global route.
+
+Changes
+-------
+
+All in the clock tree stage (``flow/scripts/top_cts.tcl``, procedures in ``flow/scripts/top_clock.tcl``):
+
+- ``split_clock_gates``: a gate over ``CTS_GATE_GROUP`` (64) registers is split by halving its registers along their longer extent until no group has more than 64; each group after the first gets a copy of the gate on the same clock, enable and test enable. The eight entry gates became 12 or 13 gates each and the four fill gates 8 each (100 copies). The gate and its copies take the SLVT cell (``ICGx1_ASAP7_75t_SL``), whose enable setup at the slow corner is about 18 ps below the RVT cell's at the same edges (Liberty ``setup_rising`` tables of the kit's SS libraries: 67.5 ps against 49.1 ps). The scan enable is freed while the split nets are repaired, since the copies' test enable pins join a net of the scan enable's tree that repair otherwise leaves alone (the first global route below had 69 of those pins at up to 612 ps of slew).
+- ``delay_early_gates``: the tree builder hangs each gate on a leaf of the register tree and balances below it, so a gate's registers can come early; a gate whose registers' mean lies more than ``GATE_CLOCK_TOLERANCE`` (12 ps) before the clock's mean gets a delay cell (BUFx2) in front of its clock pin, one per round, shared by the early gates on one net. On the first split tree the registers' means ran from -92.4 to +35.6 ps around the clock's mean; seven rounds and 50 cells brought them to -11.1 to +24.7 ps.
+- ``delay_early_port_branches``: the routed rounds' port skew step (branches whose port registers come more than 35 ps before the mean get delay cells until within 25 ps) is now a procedure in ``top_clock.tcl`` that the clock tree stage also calls. On these trees it added no cell.
+
+Results at the clock tree stage
+-------------------------------
+
+Same placement, ``slack cts slow`` (setup at the slow corner after the stage's repair, placement parasitics)::
+
+    run 038 tree                                          -24.2 ps  (TNS  -71.7)
+    split gates (64), no gate delays                      -52.3 ps  (TNS -749.0)
+    split gates (32), no gate delays                      -42.2 ps  (TNS -996.5)
+    split gates (64) and gate delays, RVT gates            -12.1 ps  (TNS -154.0)
+    split gates (32) and gate delays, RVT gates            -12.5 ps  (TNS -145.1)
+    split gates (64), gate delays, SLVT gates, at group   -7.4 ps   (TNS  -27.0)
+    split gates (64), gate delays, SLVT gates, at gate    -7.1 ps   (TNS  -19.1)
+
+Splitting alone made the worst path worse: the copies stood on leaves at about the old gate's time while their registers came 36 to 92 ps before the mean (one copy hung as a far sink on a reach buffer). With the gate delays, the entry gates' enables no longer fail at this stage; the worst paths run from ``u_partition3/fill_ready`` to ``u_axi_read.spare_beat_data`` registers.
+
+Global route
+------------
+
+Three global routes were made from these trees (12 or 7 threads each), with the stage's own repair rounds:
+
+- Split gates (64) at their groups, gate delays, RVT gates (``build/pitta_mpa_c``, kept as ``try1``): setup -28.0 ps (TNS -444.2) at the slow corner, hold +5.2 ps at the fast corner, 69 electrical violations. All failing paths ran from ``u_partition3/fill_ready`` (partition pin at 355.9 ps after the stage moved the partition pins 30 to 40 ps later) to entry gate copies, whose clock pins stood at about 467 ps (run 038: 336 ps); the enable's last buffer spread to six copies over the entry registers' area (61.5 ps). The electrical violations were the copies' test enable pins, up to 612 ps of slew on one leaf net of the scan enable's tree (a BUFx24 driving 131 pins, 72 of them copies' SE), which the stage's repair leaves alone while case analysis holds ``scan_en``.
+- SLVT gates, copies at their groups: stopped after the stage's first repair (setup +1.1 ps at the slow corner) for the next variant.
+- SLVT gates, copies where the gate stood (``build/pitta_mpa_g``, run outside make with ``CTS_GATE_PLACE=gate``): setup +0.6 ps (TNS 0) at the slow corner, hold +6.0 ps at the fast corner, 73 electrical violations, again the copies' SE pins (up to 616 ps).
+
+Each split gate now feeds its own and its copies' SE pins through a BUFx4f where the gate stood, and ``CTS_GATE_PLACE`` is ``gate``. The clock tree stage of that build (``make global-route-top TOP_BUILD=build/pitta_mpa_c NUM_CORES=14``, commit ``57a3872``): setup -7.7 ps (TNS -38.6) at the slow corner, all 12 failing endpoints ``u_axi_read`` registers behind ``u_partition3/fill_ready``; no electrical violation.
+
+Its global route (1,720 s on 14 threads): setup +2.3 ps (TNS 0) at the slow corner and hold +6.0 ps at the fast corner, no failing endpoint in either clock, one electrical violation (``clkbuf_leaf_34_core_clk_regs/A`` at 444.8 ps of slew against 320 ps, a clock net that the routed rounds split), 50,040 cells and 6,571.2 um2. Run 038's global route on the same placement: -57.4 ps (TNS -157.3).

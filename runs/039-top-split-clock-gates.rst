@@ -44,3 +44,8 @@ Three global routes were made from these trees (12 or 7 threads each), with the 
 Each split gate now feeds its own and its copies' SE pins through a BUFx4f where the gate stood, and ``CTS_GATE_PLACE`` is ``gate``. The clock tree stage of that build (``make global-route-top TOP_BUILD=build/pitta_mpa_c NUM_CORES=14``, commit ``57a3872``): setup -7.7 ps (TNS -38.6) at the slow corner, all 12 failing endpoints ``u_axi_read`` registers behind ``u_partition3/fill_ready``; no electrical violation.
 
 Its global route (1,720 s on 14 threads): setup +2.3 ps (TNS 0) at the slow corner and hold +6.0 ps at the fast corner, no failing endpoint in either clock, one electrical violation (``clkbuf_leaf_34_core_clk_regs/A`` at 444.8 ps of slew against 320 ps, a clock net that the routed rounds split), 50,040 cells and 6,571.2 um2. Run 038's global route on the same placement: -57.4 ps (TNS -157.3).
+
+Detailed route
+--------------
+
+``make route-top TOP_BUILD=build/pitta_mpa_c NUM_CORES=14`` (commit ``e2c0d74``'s stage, passes of at most 40 iterations with the last markers' nets routed again): 22,157 violations after the first iteration, 281 after the fourth, 1 after the seventh and eighth, 0 after the ninth, in 2,248 s; no antenna violation. The marker-net reroute was not needed, so it has not run on a real database.

@@ -13,6 +13,24 @@ read_constraints $::env(SDC_FILE)
 set_wires
 set block [ord::get_db_block]
 
+# Signal and clock nets named by a detailed routing marker report
+proc marker_nets {report} {
+  if {![file exists $report]} {
+    stage_fail "no marker report $report"
+  }
+  set names {}
+  foreach line [split [read_file $report] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
 # Pins of a net, with the footprints and places of their instances
 proc net_pins {net} {
   set pins {}
@@ -296,10 +314,38 @@ if {!$changed && !$touched} {
   global_route -end_incremental -congestion_report_file [level_path reports/$output.congestion.rpt]
 
   # Route every net in detail
-  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
-    -output_drc [level_path reports/$output.drc.rpt]
+  #
+  # Run 039's first round held one M2 spacing marker between
+  # beat_data[94] and the mask RAM from about its 20th iteration to its
+  # 64th. As in the detailed route stage (top_route.tcl), a pass stops at
+  # its 40th iteration, and the nets of the markers left are routed again,
+  # twice at most, with every other wire kept.
+  detailed_route -droute_end_iter 40 -verbose 1 -output_drc [level_path reports/$output.drc.rpt]
   set violations [detailed_route_num_drvs]
   puts "route_eco: $violations violations after detailed routing"
+  set report [level_path reports/$output.drc.rpt]
+  for {set retry 1} {$violations > 0 && $retry <= 2} {incr retry} {
+    set removed 0
+    set names [marker_nets $report]
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        stage_fail "$report names net $name, which the database does not hold"
+      }
+      if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+      }
+    }
+    puts "route_eco: retry $retry, wires of $removed nets removed: [join $names {, }]"
+    if {!$removed} break
+    set report [level_path reports/${output}_retry_$retry.drc.rpt]
+    detailed_route -droute_end_iter 40 -verbose 1 -output_drc $report
+    set violations [detailed_route_num_drvs]
+    puts "route_eco: $violations violations after retry $retry"
+  }
   if {$violations > 0} {
     stage_fail "$violations routing violations left after detailed routing"
   }

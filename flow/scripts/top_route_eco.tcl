@@ -31,6 +31,27 @@ proc marker_nets {report} {
   return $names
 }
 
+# Turn each marker of a detailed routing report into a routing obstruction
+# on its layer, its box grown by margin um on every side
+proc block_markers {report margin} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set count 0
+  foreach line [split [read_file $report] "\n"] {
+    if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+        $line -> x1 y1 x2 y2 name]} continue
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      stage_fail "$report names layer $name, which the technology does not hold"
+    }
+    odb::dbObstruction_create $block $layer \
+      [ord::microns_to_dbu [expr {$x1 - $margin}]] [ord::microns_to_dbu [expr {$y1 - $margin}]] \
+      [ord::microns_to_dbu [expr {$x2 + $margin}]] [ord::microns_to_dbu [expr {$y2 + $margin}]]
+    incr count
+  }
+  return $count
+}
+
 # Pins of a net, with the footprints and places of their instances
 proc net_pins {net} {
   set pins {}
@@ -319,12 +340,15 @@ if {!$changed && !$touched} {
   # beat_data[94] and the mask RAM from about its 20th iteration to its
   # 64th. As in the detailed route stage (top_route.tcl), a pass stops at
   # its 40th iteration, and the nets of the markers left are routed again,
-  # twice at most, with every other wire kept.
+  # three times at most, with every other wire kept. Rerouted alone, the
+  # same net came back 15 nm from the RAM's M2 obstruction at two other
+  # places, so each marker's box, grown by 0.1 um, also becomes a routing
+  # obstruction on its layer before the nets are routed again.
   detailed_route -droute_end_iter 40 -verbose 1 -output_drc [level_path reports/$output.drc.rpt]
   set violations [detailed_route_num_drvs]
   puts "route_eco: $violations violations after detailed routing"
   set report [level_path reports/$output.drc.rpt]
-  for {set retry 1} {$violations > 0 && $retry <= 2} {incr retry} {
+  for {set retry 1} {$violations > 0 && $retry <= 3} {incr retry} {
     set removed 0
     set names [marker_nets $report]
     foreach name $names {
@@ -339,7 +363,8 @@ if {!$changed && !$touched} {
         incr removed
       }
     }
-    puts "route_eco: retry $retry, wires of $removed nets removed: [join $names {, }]"
+    set blocked [block_markers $report 0.1]
+    puts "route_eco: retry $retry, wires of $removed nets removed: [join $names {, }], $blocked markers blocked"
     if {!$removed} break
     set report [level_path reports/${output}_retry_$retry.drc.rpt]
     detailed_route -droute_end_iter 40 -verbose 1 -output_drc $report

@@ -56,3 +56,6 @@ Routed repair rounds
 First round (``make final-top TOP_BUILD=build/pitta_mpa_c NUM_CORES=14``): extracted, the routed top read setup -57.7 ps (TNS -30,736.9) at the slow corner and hold -39.2 ps at the fast corner. The partition pins came 19 to 50 ps late on ``core_clk`` and 87 to 114 ps late on ``fab_clk`` against the extracted tree (weighted sums), and the round's root delays brought setup to -26.1 ps; its port skew step then put 23 delay cells on 12 branches (port registers up to 74.1 ps before the mean), after which setup read -68.0 ps before the round's repair. It split three clock nets (6 driver copies) and changed 759 nets and 396 cells. Its detailed route held one M2 spacing marker between ``beat_data[94]`` and the mask RAM (``u_entry_buffer.u_mask_ram.u_ram``) at (289.31, 52.45) um to its 64th iteration, and the round stopped without a database.
 
 The round now stops a pass at 40 iterations and routes the markers' nets again (commit ``0357f8c``). Run again: the same repair (the same 759 nets and 396 cells), the same marker after 40 iterations, and the retry removed ``beat_data[94]``'s wires and started the router again. The retries were incremental (the router started from 14 markers and kept every other wire), but ``beat_data[94]`` came back 15 nm from the mask RAM's M2 obstruction at x 289.312 um twice, at y 52.37 and 51.75 um (first retry: 2 markers after 40 iterations, second retry the same), so the round was stopped. From commit ``084d6bb`` each retry also turns the markers' boxes, grown by 0.1 um, into routing obstructions on their layers, and a round retries three times at most; the round was started again with it.
+
+The restarted round (same repair, same single marker at (289.312, 52.45) um after 40 iterations) then blocked each marker: retry 1 left 2 markers, at y 52.37 and 51.75 um, where the unblocked retries had put them; retry 2 left those two and a third at y 52.29 um, each 15 nm east of the RAM's east edge (x 289.312 um) on M2, two of them inside boxes blocked the retry before. So the obstructions do not keep the router off that edge, and the net's wire there is probably its access to the RAM pin ``wd_in[94]`` (the net's other loads are ``_32947_`` at x 291.2 um and ``_32772_`` at x 305.4 um, outside the halo). The pin's shape and access point have not been read yet. The round's third retry was running when the session's time ran out; the round is expected to fail, and no routed round, final database or sign-off exists for run 039.
+

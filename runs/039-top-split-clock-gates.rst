@@ -57,5 +57,5 @@ First round (``make final-top TOP_BUILD=build/pitta_mpa_c NUM_CORES=14``): extra
 
 The round now stops a pass at 40 iterations and routes the markers' nets again (commit ``0357f8c``). Run again: the same repair (the same 759 nets and 396 cells), the same marker after 40 iterations, and the retry removed ``beat_data[94]``'s wires and started the router again. The retries were incremental (the router started from 14 markers and kept every other wire), but ``beat_data[94]`` came back 15 nm from the mask RAM's M2 obstruction at x 289.312 um twice, at y 52.37 and 51.75 um (first retry: 2 markers after 40 iterations, second retry the same), so the round was stopped. From commit ``084d6bb`` each retry also turns the markers' boxes, grown by 0.1 um, into routing obstructions on their layers, and a round retries three times at most; the round was started again with it.
 
-The restarted round (same repair, same single marker at (289.312, 52.45) um after 40 iterations) then blocked each marker: retry 1 left 2 markers, at y 52.37 and 51.75 um, where the unblocked retries had put them; retry 2 left those two and a third at y 52.29 um, each 15 nm east of the RAM's east edge (x 289.312 um) on M2, two of them inside boxes blocked the retry before. So the obstructions do not keep the router off that edge, and the net's wire there is probably its access to the RAM pin ``wd_in[94]`` (the net's other loads are ``_32947_`` at x 291.2 um and ``_32772_`` at x 305.4 um, outside the halo). The pin's shape and access point have not been read yet. The round's third retry was running when the session's time ran out; the round is expected to fail, and no routed round, final database or sign-off exists for run 039.
+The restarted round (same repair, same single marker at (289.312, 52.45) um after 40 iterations) then blocked each marker: retry 1 left 2 markers, at y 52.37 and 51.75 um, where the unblocked retries had put them; retry 2 left those two and a third at y 52.29 um, each 15 nm east of the RAM's east edge (x 289.312 um) on M2, two of them inside boxes blocked the retry before. So the obstructions do not keep the router off that edge, and the net's wire there is probably its access to the RAM pin ``wd_in[94]`` (the net's other loads are ``_32947_`` at x 291.2 um and ``_32772_`` at x 305.4 um, outside the halo). In the kit's LEF the pin is a 24 x 24 nm M4 square on the macro's west edge at y 66.288 um of 84 um (the instance is mirrored so that its pins face east), and the macro's OBS covers M1 to M3 over its whole outline; the markers' y (51.75 to 52.45 um on the die, 49.6 to 50.3 um from the macro's lower edge) does not match the pin's, so the offending M2 shapes seem to be the net's wiring along the edge rather than its pin access. Not traced further. The round's third retry was running when the session's time ran out; the round is expected to fail, and no routed round, final database or sign-off exists for run 039.
 

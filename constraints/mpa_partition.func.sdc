@@ -41,16 +41,21 @@ set_load 5 [all_outputs]
 # part of the cycle that the outside takes, counted from the mean clock
 # arrival at the partition's registers.
 #
-# The fill and configuration inputs come from the distributor's registers,
-# which stand right under the south pins. Their clock-to-output time at the
-# slow corner, the short hop and the latency mismatch that the top's tree
-# leaves take about 150 ps, and 300 ps is reserved. The same holds for
-# fill_ready and fill_release in the other direction. The partition keeps
-# more than 600 ps for a buffer and its port register.
+# The fill inputs come from the output registers of the partition's fill
+# buffer at the top, and cfg_word from the partition's own copy of the
+# configuration register, both placed under the south pins. Their
+# clock-to-output time at the slow corner, the short hop and the latency
+# mismatch that the top's tree leaves take about 150 ps, and 300 ps is
+# reserved. In the other direction, fill_ready ends at the same fill
+# buffer's output registers and clock gate, and fill_release at the
+# partition's context counter, each one gate or two behind the pin, so they
+# get 300 ps as well.
+# The partition keeps more than 600 ps for a buffer and its port register.
 #
 # The raster and vertex-launch ports meet the top's north ports, whose
-# external delay is 471 ps, through a buffer and about 3 um of wire (about
-# 30 ps) and up to 30 ps of latency mismatch, so they get 540 ps each way.
+# external delay is 471 ps, through a buffer, the AND gate that closes the
+# link during a core reset and about 3 um of wire (about 30 ps), and up to
+# 30 ps of latency mismatch, so they get 540 ps each way.
 #
 # The pass-through bus links partition to partition across a 6 um channel,
 # where the output delay of one partition and the input delay of the next

@@ -281,9 +281,14 @@ early-top: build/pitta_mpa/1_synth.v
 comma := ,
 
 # Own checks
-.PHONY: model-test fourstate reset-pulse respin-rtl
+.PHONY: model-test fourstate reset-pulse respin-rtl boundary-check
 model-test:
 	python3 -m unittest -v model/test_model.py
+
+# Registers on both sides of each partition's fill and configuration pins
+boundary-check:
+	scripts/boundary_check.py
+	scripts/boundary_check.py --fault
 
 fourstate:
 	scripts/fourstate.sh
@@ -425,7 +430,7 @@ signoff:
 # make test needs only the sources. make ci adds the partition's flow
 # through placement, the early sign-off runs and the floorplan check.
 .PHONY: test ci
-test: model-test fourstate reset-pulse function-partition function-top
+test: model-test fourstate reset-pulse boundary-check function-partition function-top
 
 ci: test early-partition early-top check-floorplan-partition check-floorplan-fault
 

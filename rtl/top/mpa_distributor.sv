@@ -7,14 +7,21 @@ module mpa_distributor
   input  logic                                 reset,
   input  logic                                 scan_enable,
 
-  // Beats and headers from the return path
+  // Beats from the return path
   input  logic                                 route_valid,
   input  logic [1:0]                           route_partition,
   input  logic [BEAT_BITS-1:0]                 route_data,
   input  logic [1:0]                           route_kind,
   input  logic                                 route_error,
   input  logic                                 route_last,
+  input  logic                                 route_first,
   output logic [PARTITIONS-1:0]                route_space,
+
+  // Headers from the return path
+  input  logic                                 header_valid,
+  input  logic [1:0]                           header_partition,
+  input  logic [127:0]                         header_mask,
+  input  logic [DESC_BITS-1:0]                 header_descriptor,
   output logic [PARTITIONS-1:0]                header_room,
 
   // Context reservation from the walker
@@ -37,6 +44,7 @@ module mpa_distributor
   localparam int COUNT_BITS = $clog2(RESIDENT_CONTEXTS + 1);
 
   logic [PARTITIONS-1:0]                 push;
+  logic [PARTITIONS-1:0]                 header_push;
   logic [PARTITIONS-1:0]                 buffer_empty;
   logic [PARTITIONS-1:0]                 all_free;
   logic [PARTITIONS-1:0][COUNT_BITS-1:0] free_contexts;
@@ -44,27 +52,32 @@ module mpa_distributor
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
 
-    // Route the beat to its partition's buffer
+    // Route the beat and the header to their partition's buffer
     assign push[p] = route_valid & (route_partition == 2'(p));
+    assign header_push[p] = header_valid & (header_partition == 2'(p));
 
     mpa_fill_buffer u_fill_buffer (
-      .clk         (clk),
-      .reset       (reset),
-      .scan_enable (scan_enable),
-      .push        (push[p]),
-      .push_data   (route_data),
-      .push_kind   (route_kind),
-      .push_error  (route_error),
-      .push_last   (route_last),
-      .space       (route_space[p]),
-      .room        (header_room[p]),
-      .fill_valid  (fill_valid[p]),
-      .fill_ready  (fill_ready[p]),
-      .fill_data   (fill_data[p]),
-      .fill_type   (fill_type[p]),
-      .fill_last   (fill_last[p]),
-      .fill_error  (fill_error[p]),
-      .empty       (buffer_empty[p])
+      .clk               (clk),
+      .reset             (reset),
+      .scan_enable       (scan_enable),
+      .push              (push[p]),
+      .push_data         (route_data),
+      .push_kind         (route_kind),
+      .push_error        (route_error),
+      .push_last         (route_last),
+      .push_first        (route_first),
+      .space             (route_space[p]),
+      .header_push       (header_push[p]),
+      .header_mask       (header_mask),
+      .header_descriptor (header_descriptor),
+      .header_room       (header_room[p]),
+      .fill_valid        (fill_valid[p]),
+      .fill_ready        (fill_ready[p]),
+      .fill_data         (fill_data[p]),
+      .fill_type         (fill_type[p]),
+      .fill_last         (fill_last[p]),
+      .fill_error        (fill_error[p]),
+      .empty             (buffer_empty[p])
     );
 
     // Count free contexts

@@ -7,14 +7,20 @@ module mpa_fill_buffer
   input  logic                 reset,
   input  logic                 scan_enable,
 
-  // Beats and headers from the return path
+  // Beats from the return path
   input  logic                 push,
   input  logic [BEAT_BITS-1:0] push_data,
   input  logic [1:0]           push_kind,
   input  logic                 push_error,
   input  logic                 push_last,
+  input  logic                 push_first,
   output logic                 space,
-  output logic                 room,
+
+  // Headers from the return path
+  input  logic                 header_push,
+  input  logic [127:0]         header_mask,
+  input  logic [DESC_BITS-1:0] header_descriptor,
+  output logic                 header_room,
 
   // Fill link
   output logic                 fill_valid,
@@ -34,15 +40,24 @@ module mpa_fill_buffer
   logic [ENTRIES-1:0][1:0]           entry_kind;
   logic [ENTRIES-1:0]                entry_error;
   logic [ENTRIES-1:0]                entry_last;
+  logic [ENTRIES-1:0]                entry_first;
   logic                              write_index;
   logic                              read_index;
   logic [1:0]                        count;
   logic                              upper_half;
+  logic                              header_clk;
+  logic                              header_valid;
+  logic [127:0]                      header_mask_q;
+  logic [DESC_BITS-1:0]              header_descriptor_q;
+  logic                              header_upper;
+  logic                              header_sent;
+  logic                              header_next;
   logic                              fill_load;
+  logic                              take_header;
+  logic                              take_beat;
   logic                              take;
   logic                              pop;
-  logic [1:0]                        head_kind;
-  logic [3:0]                        word_select;
+  logic [5:0]                        word_select;
   logic [FILL_BITS-1:0]              next_word;
   logic                              fill_clk;
 
@@ -59,27 +74,48 @@ module mpa_fill_buffer
     logic [1:0]           kind;
     logic                 error;
     logic                 last;
+    logic                 first;
 
     always_ff @(posedge entry_clk[i]) begin
       data <= push_data;
       kind <= push_kind;
       error <= push_error;
       last <= push_last;
+      first <= push_first;
     end
 
     assign entry_data[i] = data;
     assign entry_kind[i] = kind;
     assign entry_error[i] = error;
     assign entry_last[i] = last;
+    assign entry_first[i] = first;
   end
 
-  // Send the head entry as two fill words, bits 255:0 first
+  // Store the next meshlet's header
+  mpa_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_push),
+    .scan_enable (scan_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_mask_q <= header_mask;
+    header_descriptor_q <= header_descriptor;
+  end
+
+  // Send the header's two words ahead of its meshlet's first beat, then each
+  // beat as two fill words, bits 255:0 first. Room for a beat counts only the
+  // entries held at the start of the cycle, so that fill_ready stops at this
+  // buffer's output stage.
   assign fill_load = !fill_valid | fill_ready;
-  assign take = fill_load & (count != '0);
-  assign pop = take & upper_half;
-  assign room = count != 2'(ENTRIES);
-  assign space = room | pop;
-  assign head_kind = entry_kind[read_index];
+  assign header_next = (count != '0) & entry_first[read_index] & !upper_half & !header_sent;
+  assign take_header = fill_load & header_next & header_valid;
+  assign take_beat = fill_load & (count != '0) & !header_next;
+  assign take = take_header | take_beat;
+  assign pop = take_beat & upper_half;
+  assign space = count != 2'(ENTRIES);
+  assign header_room = !header_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -87,11 +123,19 @@ module mpa_fill_buffer
       read_index <= 1'b0;
       count <= '0;
       upper_half <= 1'b0;
+      header_valid <= 1'b0;
+      header_upper <= 1'b0;
+      header_sent <= 1'b0;
     end else begin
       if (push) write_index <= !write_index;
       if (pop) read_index <= !read_index;
       count <= count + {1'b0, push} - {1'b0, pop};
-      if (take) upper_half <= !upper_half;
+      if (take_beat) upper_half <= !upper_half;
+      if (header_push) header_valid <= 1'b1;
+      else if (take_header && header_upper) header_valid <= 1'b0;
+      if (take_header) header_upper <= !header_upper;
+      if (take_header && header_upper) header_sent <= 1'b1;
+      else if (take_beat) header_sent <= 1'b0;
     end
   end
 
@@ -100,29 +144,33 @@ module mpa_fill_buffer
     else if (fill_load) fill_valid <= take;
   end
 
-  // Give a header entry the mask type, then the descriptor type
+  // Type each word
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_type <= FILL_MASK;
       fill_last <= 1'b0;
       fill_error <= 1'b0;
     end else if (take) begin
-      fill_type <= head_kind[1] ? head_kind : (upper_half ? FILL_DESCRIPTOR : FILL_MASK);
-      fill_last <= entry_last[read_index] & upper_half;
-      fill_error <= entry_error[read_index];
+      fill_type <= header_next ? (header_upper ? FILL_DESCRIPTOR : FILL_MASK) : entry_kind[read_index];
+      fill_last <= !header_next & entry_last[read_index] & upper_half;
+      fill_error <= !header_next & entry_error[read_index];
     end
   end
 
   // Select the next word with one-hot terms
-  assign word_select[0] = !read_index & !upper_half;
-  assign word_select[1] = !read_index & upper_half;
-  assign word_select[2] = read_index & !upper_half;
-  assign word_select[3] = read_index & upper_half;
+  assign word_select[0] = !header_next & !read_index & !upper_half;
+  assign word_select[1] = !header_next & !read_index & upper_half;
+  assign word_select[2] = !header_next & read_index & !upper_half;
+  assign word_select[3] = !header_next & read_index & upper_half;
+  assign word_select[4] = header_next & !header_upper;
+  assign word_select[5] = header_next & header_upper;
 
   assign next_word = ({FILL_BITS{word_select[0]}} & entry_data[0][FILL_BITS-1:0])
                    | ({FILL_BITS{word_select[1]}} & entry_data[0][BEAT_BITS-1:FILL_BITS])
                    | ({FILL_BITS{word_select[2]}} & entry_data[1][FILL_BITS-1:0])
-                   | ({FILL_BITS{word_select[3]}} & entry_data[1][BEAT_BITS-1:FILL_BITS]);
+                   | ({FILL_BITS{word_select[3]}} & entry_data[1][BEAT_BITS-1:FILL_BITS])
+                   | ({FILL_BITS{word_select[4]}} & FILL_BITS'(header_mask_q))
+                   | ({FILL_BITS{word_select[5]}} & FILL_BITS'(header_descriptor_q));
 
   mpa_clock_gate u_fill_gate (
     .clk         (clk),
@@ -135,11 +183,14 @@ module mpa_fill_buffer
     fill_data <= next_word;
   end
 
-  assign empty = (count == '0) & !fill_valid;
+  assign empty = (count == '0) & !fill_valid & !header_valid;
 
   // Check the buffer bounds
   always_ff @(posedge clk) begin
-    if (!reset) assert (!push || space) else $error("mpa_fill_buffer: push into a full buffer");
+    if (!reset) begin
+      assert (!push || space) else $error("mpa_fill_buffer: push into a full buffer");
+      assert (!header_push || header_room) else $error("mpa_fill_buffer: header into a full header register");
+    end
   end
 
 endmodule

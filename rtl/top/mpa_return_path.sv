@@ -38,14 +38,21 @@ module mpa_return_path
   output logic [7:0]            header_taken_slot,
   input  logic [8:0]            allocated_count,
 
-  // Beats and headers to the distributor
+  // Beats to the distributor
   output logic                  route_valid,
   output logic [1:0]            route_partition,
   output logic [BEAT_BITS-1:0]  route_data,
   output logic [1:0]            route_kind,
   output logic                  route_error,
   output logic                  route_last,
+  output logic                  route_first,
   input  logic [PARTITIONS-1:0] route_space,
+
+  // Headers to the distributor
+  output logic                  header_valid,
+  output logic [1:0]            header_partition,
+  output logic [127:0]          header_route_mask,
+  output logic [DESC_BITS-1:0]  header_route_descriptor,
   input  logic [PARTITIONS-1:0] header_room,
 
   output logic                  idle
@@ -77,19 +84,19 @@ module mpa_return_path
   logic [TAG_BITS-1:0]           tag_word;
   logic [TAG_BITS-1:0]           head_word;
 
-  // Ring slots of the headers still to send, one per reserved context
-  logic [7:0]                     header_queue [HEADER_DEPTH];
+  // Ring slots and partitions of the headers still to send, one per
+  // reserved context
+  logic [9:0]                     header_queue [HEADER_DEPTH];
+  logic [9:0]                     header_entry;
   logic [HEADER_POINTER_BITS-1:0] header_write_pointer;
   logic [HEADER_POINTER_BITS-1:0] header_read_pointer;
   logic [HEADER_POINTER_BITS:0]   header_stored;
   logic                           header_push;
 
-  // Beat handling
+  // Beat and header handling
   logic [2:0]                    beat_count;
-  logic                          header_done;
   logic                          header_wait;
   logic                          burst_end;
-  logic                          need_header;
   logic                          list_beat;
   logic                          data_beat;
   logic                          header_start;
@@ -139,7 +146,7 @@ module mpa_return_path
   assign header_push = tag_push & !tag_list & tag_first;
 
   always_ff @(posedge clk) begin
-    if (header_push) header_queue[header_write_pointer] <= tag_slot;
+    if (header_push) header_queue[header_write_pointer] <= {tag_partition, tag_slot};
   end
 
   always_ff @(posedge clk) begin
@@ -165,33 +172,35 @@ module mpa_return_path
     end
   end
 
-  // Decide what the head burst does this cycle. A header read waits for room
-  // in its partition's buffer, since the header goes there in the next cycle.
+  // Decide what the head burst does this cycle
   assign burst_end = beat_count == head_length;
-  assign need_header = head_valid & !head_list & head_first & !header_done;
   assign list_beat = beat_valid & head_valid & head_list;
-  assign header_start = need_header & !header_wait & header_room[head_partition];
-  assign data_beat = beat_valid & head_valid & !head_list & !need_header & !header_wait & route_space[head_partition];
+  assign data_beat = beat_valid & head_valid & !head_list & route_space[head_partition];
   assign beat_ready = list_beat | data_beat;
   assign burst_done = beat_ready & burst_end;
   assign head_free = !head_valid | burst_done;
 
-  // Keep the walker off the ring whenever the return path may use it
-  assign ring_busy = list_beat | (need_header & !header_wait);
+  always_ff @(posedge clk) begin
+    if (reset) beat_count <= '0;
+    else if (burst_done) beat_count <= '0;
+    else if (beat_ready) beat_count <= beat_count + 3'd1;
+  end
+
+  // Read the oldest queued header from the ring in a cycle without a list
+  // beat, once its partition's header register is free. Headers travel
+  // beside the beats, and the fill buffer puts each one ahead of its
+  // meshlet's first beat. One header every two cycles leaves the room
+  // check free of a header still in flight.
+  assign header_entry = header_queue[header_read_pointer];
+  assign header_start = (header_stored != '0) & !header_wait & !list_beat & header_room[header_entry[9:8]];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      beat_count <= '0;
-      header_done <= 1'b0;
-      header_wait <= 1'b0;
-    end else begin
-      if (burst_done) beat_count <= '0;
-      else if (beat_ready) beat_count <= beat_count + 3'd1;
-      if (burst_done) header_done <= 1'b0;
-      else if (header_start) header_done <= 1'b1;
-      header_wait <= header_start;
-    end
+    if (reset) header_wait <= 1'b0;
+    else header_wait <= header_start;
   end
+
+  // Keep the walker off the ring whenever the return path uses it
+  assign ring_busy = list_beat | header_start;
 
   // Write list beats into the ring. An error response zeroes the triangle
   // count, so that the walker skips the entry as malformed.
@@ -217,32 +226,31 @@ module mpa_return_path
     end
   end
 
-  // Read the header ahead of the meshlet's first beat
+  // Send the header in the cycle after its read
   assign header_read = header_start;
-  assign header_slot = header_queue[header_read_pointer];
+  assign header_slot = header_entry[7:0];
 
   always_ff @(posedge clk) begin
-    if (header_start) header_taken_slot <= header_slot;
+    if (header_start) begin
+      header_taken_slot <= header_slot;
+      header_partition <= header_entry[9:8];
+    end
   end
 
   assign header_taken = header_wait;
+  assign header_valid = header_wait;
+  assign header_route_mask = header_mask;
+  assign header_route_descriptor = header_descriptor;
 
-  // Send the header in the cycle after its read, else the beat at the head.
-  // The bits above the mask and the descriptor keep the beat's value, since
-  // the partition reads only those fields of a header word.
-  assign route_valid = header_wait | data_beat;
+  // Send the beat at the head
+  assign route_valid = data_beat;
   assign route_partition = head_partition;
+  assign route_data = beat_data;
+  assign route_kind = head_vertex ? FILL_VERTEX : FILL_INDEX;
+  assign route_error = beat_error;
+  assign route_last = head_last & burst_end;
+  assign route_first = head_first & (beat_count == 3'd0);
 
-  always_comb begin
-    route_data = beat_data;
-    route_data[127:0] = ({128{header_wait}} & header_mask) | ({128{!header_wait}} & beat_data[127:0]);
-    route_data[FILL_BITS +: DESC_BITS] = ({DESC_BITS{header_wait}} & header_descriptor) | ({DESC_BITS{!header_wait}} & beat_data[FILL_BITS +: DESC_BITS]);
-  end
-
-  assign route_kind = header_wait ? FILL_MASK : (head_vertex ? FILL_VERTEX : FILL_INDEX);
-  assign route_error = !header_wait & beat_error;
-  assign route_last = !header_wait & head_last & burst_end;
-
-  assign idle = !head_valid & (queue_stored == '0) & !header_wait;
+  assign idle = !head_valid & (queue_stored == '0) & (header_stored == '0) & !header_wait;
 
 endmodule

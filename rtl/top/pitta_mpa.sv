@@ -109,6 +109,7 @@ module pitta_mpa
   logic core_reset;
   logic [PARTITIONS-1:0] core_copy_reset_n;
   logic [PARTITIONS-1:0] core_copy_port_open;
+  logic [PARTITIONS-1:0] core_copy_credit_open;
   logic [PARTITIONS-1:0] fab_copy_reset_n;
   logic [PARTITIONS-1:0] fab_copy_port_open;
 
@@ -119,6 +120,7 @@ module pitta_mpa
   logic [19:0]            replay_count;
   logic                   block_idle;
   logic [CFG_BITS-1:0]    partition_config;
+  logic [PARTITIONS-1:0][CFG_BITS-1:0] cfg_word;
   logic [3:0]             axi_cache;
   logic [2:0]             axi_prot;
 
@@ -168,7 +170,12 @@ module pitta_mpa
   logic [1:0]             route_kind;
   logic                   route_error;
   logic                   route_last;
+  logic                   route_first;
   logic [PARTITIONS-1:0]  route_space;
+  logic                   header_valid;
+  logic [1:0]             header_partition;
+  logic [127:0]           header_route_mask;
+  logic [DESC_BITS-1:0]   header_route_descriptor;
   logic [PARTITIONS-1:0]  header_room;
   logic                   reserve;
   logic [1:0]             reserve_partition;
@@ -176,6 +183,8 @@ module pitta_mpa
   logic                   distributor_idle;
 
   // Partition links
+  logic [PARTITIONS-1:0][1:0]            ras_credit;
+  logic [PARTITIONS-1:0]                 vtx_ready;
   logic [PARTITIONS-1:0]                 fill_valid;
   logic [PARTITIONS-1:0]                 fill_ready;
   logic [PARTITIONS-1:0][FILL_BITS-1:0]  fill_data;
@@ -194,22 +203,24 @@ module pitta_mpa
     .COPIES (PARTITIONS)
   ) u_core_reset_bridge (
     .clk            (core_clk),
-    .reset_pin_n    (core_rst_n),
-    .reset_n        (core_reset_n),
-    .port_open      (core_port_open),
-    .copy_reset_n   (core_copy_reset_n),
-    .copy_port_open (core_copy_port_open)
+    .reset_pin_n      (core_rst_n),
+    .reset_n          (core_reset_n),
+    .port_open        (core_port_open),
+    .copy_reset_n     (core_copy_reset_n),
+    .copy_port_open   (core_copy_port_open),
+    .copy_credit_open (core_copy_credit_open)
   );
 
   mpa_reset_bridge #(
     .COPIES (PARTITIONS)
   ) u_fab_reset_bridge (
     .clk            (fab_clk),
-    .reset_pin_n    (fab_rst_n),
-    .reset_n        (),
-    .port_open      (),
-    .copy_reset_n   (fab_copy_reset_n),
-    .copy_port_open (fab_copy_port_open)
+    .reset_pin_n      (fab_rst_n),
+    .reset_n          (),
+    .port_open        (),
+    .copy_reset_n     (fab_copy_reset_n),
+    .copy_port_open   (fab_copy_port_open),
+    .copy_credit_open ()
   );
 
   assign core_reset = !core_reset_n;
@@ -351,7 +362,12 @@ module pitta_mpa
     .route_kind            (route_kind),
     .route_error           (route_error),
     .route_last            (route_last),
+    .route_first           (route_first),
     .route_space           (route_space),
+    .header_valid          (header_valid),
+    .header_partition      (header_partition),
+    .header_route_mask     (header_route_mask),
+    .header_route_descriptor (header_route_descriptor),
     .header_room           (header_room),
     .idle                  (return_idle)
   );
@@ -367,7 +383,12 @@ module pitta_mpa
     .route_kind        (route_kind),
     .route_error       (route_error),
     .route_last        (route_last),
+    .route_first       (route_first),
     .route_space       (route_space),
+    .header_valid      (header_valid),
+    .header_partition  (header_partition),
+    .header_mask       (header_route_mask),
+    .header_descriptor (header_route_descriptor),
     .header_room       (header_room),
     .reserve           (reserve),
     .reserve_partition (reserve_partition),
@@ -382,6 +403,30 @@ module pitta_mpa
     .idle              (distributor_idle)
   );
 
+  // Copy the configuration word beside each partition. A CONFIG is written
+  // only while the block is idle, and the first fill word of the next replay
+  // comes many cycles after the copies have taken it.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_config
+    mpa_config_copy u_config_copy (
+      .clk      (core_clk),
+      .config_d (partition_config),
+      .config_q (cfg_word[p])
+    );
+  end
+
+  // Ignore the link inputs while the core domain is in reset. A partition
+  // runs until two edges after the reset pin is sampled low, so the top
+  // closes its inputs in that window. Each link takes the bridge copy placed
+  // next to its partition.
+  assign ras_credit[0] = ras0_credit & {2{core_copy_credit_open[0]}};
+  assign ras_credit[1] = ras1_credit & {2{core_copy_credit_open[1]}};
+  assign ras_credit[2] = ras2_credit & {2{core_copy_credit_open[2]}};
+  assign ras_credit[3] = ras3_credit & {2{core_copy_credit_open[3]}};
+  assign vtx_ready[0] = vtx0_ready & core_copy_port_open[0];
+  assign vtx_ready[1] = vtx1_ready & core_copy_port_open[1];
+  assign vtx_ready[2] = vtx2_ready & core_copy_port_open[2];
+  assign vtx_ready[3] = vtx3_ready & core_copy_port_open[3];
+
   // Partition 0
   mpa_partition u_partition0 (
     .core_clk       (core_clk),
@@ -395,14 +440,14 @@ module pitta_mpa
     .fill_last      (fill_last[0]),
     .fill_error     (fill_error[0]),
     .fill_release   (fill_release[0]),
-    .cfg_word       (partition_config),
+    .cfg_word       (cfg_word[0]),
     .ras_valid      (ras_valid[0]),
     .ras_tri0       (ras0_tri0),
     .ras_tri1       (ras0_tri1),
     .ras_last       (ras_last[0]),
-    .ras_credit     (ras0_credit),
+    .ras_credit     (ras_credit[0]),
     .vtx_valid      (vtx_valid[0]),
-    .vtx_ready      (vtx0_ready),
+    .vtx_ready      (vtx_ready[0]),
     .vtx_data       (vtx0_data),
     .vtx_count      (vtx0_count),
     .vtx_last       (vtx0_last),
@@ -428,14 +473,14 @@ module pitta_mpa
     .fill_last      (fill_last[1]),
     .fill_error     (fill_error[1]),
     .fill_release   (fill_release[1]),
-    .cfg_word       (partition_config),
+    .cfg_word       (cfg_word[1]),
     .ras_valid      (ras_valid[1]),
     .ras_tri0       (ras1_tri0),
     .ras_tri1       (ras1_tri1),
     .ras_last       (ras_last[1]),
-    .ras_credit     (ras1_credit),
+    .ras_credit     (ras_credit[1]),
     .vtx_valid      (vtx_valid[1]),
-    .vtx_ready      (vtx1_ready),
+    .vtx_ready      (vtx_ready[1]),
     .vtx_data       (vtx1_data),
     .vtx_count      (vtx1_count),
     .vtx_last       (vtx1_last),
@@ -461,14 +506,14 @@ module pitta_mpa
     .fill_last      (fill_last[2]),
     .fill_error     (fill_error[2]),
     .fill_release   (fill_release[2]),
-    .cfg_word       (partition_config),
+    .cfg_word       (cfg_word[2]),
     .ras_valid      (ras_valid[2]),
     .ras_tri0       (ras2_tri0),
     .ras_tri1       (ras2_tri1),
     .ras_last       (ras_last[2]),
-    .ras_credit     (ras2_credit),
+    .ras_credit     (ras_credit[2]),
     .vtx_valid      (vtx_valid[2]),
-    .vtx_ready      (vtx2_ready),
+    .vtx_ready      (vtx_ready[2]),
     .vtx_data       (vtx2_data),
     .vtx_count      (vtx2_count),
     .vtx_last       (vtx2_last),
@@ -494,14 +539,14 @@ module pitta_mpa
     .fill_last      (fill_last[3]),
     .fill_error     (fill_error[3]),
     .fill_release   (fill_release[3]),
-    .cfg_word       (partition_config),
+    .cfg_word       (cfg_word[3]),
     .ras_valid      (ras_valid[3]),
     .ras_tri0       (ras3_tri0),
     .ras_tri1       (ras3_tri1),
     .ras_last       (ras_last[3]),
-    .ras_credit     (ras3_credit),
+    .ras_credit     (ras_credit[3]),
     .vtx_valid      (vtx_valid[3]),
-    .vtx_ready      (vtx3_ready),
+    .vtx_ready      (vtx_ready[3]),
     .vtx_data       (vtx3_data),
     .vtx_count      (vtx3_count),
     .vtx_last       (vtx3_last),

@@ -43,15 +43,17 @@ Top units
    * - ``mpa_axi_read``
      - AXI4 read master with one ID, so that data returns in order. It keeps up to 64 bursts outstanding, and no burst crosses a 4 KB boundary.
    * - ``mpa_return_path``
-     - Sends each returned beat, in order, to the entry ring or to the fill buffer of the partition that its meshlet was given.
+     - Sends each returned beat, in order, to the entry ring or to the fill buffer of the partition that its meshlet was given, at one beat a cycle. Beside the beats it reads each meshlet's header (mask and descriptor) from the ring, in any cycle without a list beat, and sends it to the partition's fill buffer.
    * - ``mpa_entry_buffer``
      - The ring of 256 list entries: the cull masks in one 256x128 SRAM and the descriptors in one 256x128 and one 256x64 SRAM.
    * - ``mpa_distributor``
      - Counts each partition's free contexts and gives meshlets to the partitions in strict rotation, reserving a context before the meshlet's first read goes out.
    * - ``mpa_fill_buffer`` (one for each partition)
-     - Holds two beats for its partition and drives the fill register that sits under the partition's south edge.
+     - Holds two beats and one header for its partition and drives the fill register that sits under the partition's south edge. It sends the header's two words ahead of the meshlet's first beat. It admits a beat only while it holds fewer than two at the start of the cycle, so ``fill_ready`` ends at its own output stage.
+   * - ``mpa_config_copy`` (one for each partition)
+     - The partition's copy of the configuration register, under its south edge, which drives ``cfg_word``. It follows the command decoder's register one cycle later.
    * - ``mpa_reset_bridge`` (one for each clock)
-     - Stages its reset pin for the domain and opens the domain's ports three edges after release.
+     - Stages its reset pin for the domain and opens the domain's ports three edges after release. A copy beside each partition closes that partition's links, ``rasK_credit`` from the edge after the pin is sampled low and ``vtxK_ready`` with ``vtxK_valid``, while the partition still runs ahead of its own reset.
 
 Partition units
 ---------------
@@ -304,7 +306,7 @@ The die is a rectangle of about 3.5:1 (3.44:1 as built). The four partitions sta
 
 The sizes fit as follows with the estimates. The row is 4 x 150 + 3 x 6 + 2 x 5 = 628 um wide, within the die's 630 um, and the die is 82 + 2.7 + 92 = 176.7 um high, within 180 um. With the measured partition of 155.52 x 91.26 um, the row would be 4 x 155.52 + 3 x 6 + 2 x 5 = 650.1 um wide and the die 91.26 + 2.7 + 92 = 186.0 um high. The top then puts each partition's origin on a grid of 0.432 um in x (8 sites, 9 M5 tracks) and 8.64 um in y (32 rows), so that the partition's pins lie on the top's tracks and its edges on the top's rows. The end strips become 5.184 um, the partition pitch 161.568 um (channels of 6.048 um) and the south strip 95.04 um, and the die height is rounded up to whole rows. The die is therefore 2 x 5.184 + 3 x 161.568 + 155.52 = 650.592 um wide and 95.04 + 91.26 + 2.7 = 189.0 um high, a ratio of 3.44, with an area of 122,962 um2. The flow derives the outline from the first synthesis in the same way. It searches for the partition height at which the cells fill half the placeable area, takes the die height as that plus the two strips, the die width as 3.5 times the die height, and the partition width as the die width less the end strips and channels, divided by four.
 
-In the top strip, the command decoder sits at the west pins, the AXI port, walker and entry-buffer SRAMs at the centre of the south edge with their pins facing the walker, and the four fill registers under the four partitions' fill pins. The walker is left to the placer. Its list registers, which the command decoder loads, stand about halfway to the decoder, which puts the walker's centre near the mask SRAM's pin edge. A fence that keeps the walker between the two SRAMs pushed apart the logic on the paths from the partitions' ``fill_ready`` to the fill buffers' clock gates and cost 29 to 95 ps of setup slack at the clock tree stage (run 038), so it is not used.
+In the top strip, the command decoder sits at the west pins, the AXI port, walker and entry-buffer SRAMs at the centre of the south edge with their pins facing the walker, and the four fill registers under the four partitions' fill pins. The walker is left to the placer. Its list registers, which the command decoder loads, stand about halfway to the decoder, which puts the walker's centre near the mask SRAM's pin edge. A fence that keeps the walker between the two SRAMs cost 29 to 95 ps of setup slack at the clock tree stage on an earlier RTL, whose fill buffers took ``fill_ready`` into their input side (run 038), so it is not used.
 
 In the partition, the three 64x256 SRAMs stand in a row along the south edge, where the fill link enters, with their pins (all on one edge, on M4) facing the logic beside them. The fill and reference logic sits near the SRAM pins, the compactor and remap tables above the index buffers, and the raster and vertex-launch output registers along the north edge. The pass-through bus runs on M6 across the partition, from the SRAM row up, with ``fab_in`` and ``fab_out`` pins at the same heights on the west and east edges. The pins take every other M6 track between the partition's own M6 supply straps (pairs every 4.32 um), so that the top can draw M6 straps at the same heights across the channels and end strips, between the bus wires.
 

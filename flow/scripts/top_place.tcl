@@ -97,7 +97,9 @@ proc fence_instances {name insts centre_x y1 width height} {
 # The core reset bridge's copy for the partition joins the fence. Its
 # port-open register drives the link ports on the north edge and, left
 # free, stood in the thin north strip, where only a reach buffer of the
-# clock tree got to it (port skew 72 ps against 47 ps).
+# clock tree got to it (port skew 72 ps against 47 ps). The partition's
+# configuration copy joins it too, so that cfg_word leaves from under the
+# partition as its input budget assumes.
 set partitions [lmap index {0 1 2 3} {$block findInst u_partition$index}]
 set row_bottom [ord::dbu_to_microns [[[lindex $partitions 0] getBBox] yMin]]
 foreach partition $partitions index {0 1 2 3} {
@@ -109,8 +111,8 @@ foreach partition $partitions index {0 1 2 3} {
     }
   }
   set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  set pattern [format {^(u_distributor\.g_partition\\?\[%d\\?\]\.u_fill_buffer\.(fill_|u_fill_gate)|u_core_reset_bridge\.g_copy\\?\[%d\\?\]\.u_copy/)} \
-    $index $index]
+  set pattern [format {^(u_distributor\.g_partition\\?\[%d\\?\]\.u_fill_buffer\.(fill_|u_fill_gate)|u_core_reset_bridge\.g_copy\\?\[%d\\?\]\.u_copy/|g_config\\?\[%d\\?\]\.u_config_copy/)} \
+    $index $index $index]
   set insts [lmap inst [$block getInsts] {expr {[regexp $pattern [$inst getName]] ? $inst : [continue]}}]
   set area [instance_area $insts]
   set height [expr {ceil($area / $::env(FILL_FENCE_DENSITY) / $::env(FILL_FENCE_WIDTH) / 0.27) * 0.27}]

@@ -16,9 +16,9 @@ Plan review
      - Fix
      - Covered by
    * - DR-1
-     - A context is held from the moment its reads go out. With two contexts and 128 cycles of read latency, the block delivers a meshlet every 27 cycles (19.1 at 64 cycles), against the goal of 16.25.
+     - A context is held from the moment its reads go out, for about the read latency plus 120 cycles. With two contexts and 128 cycles of read latency, the block delivers a meshlet every 30.9 cycles (23.6 at 64 cycles), against the goal of 16.25.
      - high
-     - The distributor reserves a context from its free count before the reads go out. ``RESIDENT_CONTEXTS`` follows from contexts x 64 >= latency + 88 and is 4.
+     - The distributor reserves a context from its free count before the reads go out. ``RESIDENT_CONTEXTS`` follows from contexts x 64 >= latency + 120 and is 4.
      - ``workload`` at 128 cycles of latency. The reference model's throughput at 2, 3 and 4 contexts and 64 and 128 cycles.
    * - DR-2
      - With more than two contexts, meshlets m and m + 2 share an index buffer, so the fill of one can write while the other is read. The vertex-list buffer meets a read and a write when a waiting launcher resumes during the next fill.

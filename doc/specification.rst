@@ -155,11 +155,13 @@ Pass-through
 Contexts
 --------
 
-A context holds one meshlet's header, cull mask, referenced-vertex mask and remap table. It is reserved before the meshlet's reads go out and stays busy for the read latency, about 24 cycles of fill and 64 cycles of compaction. A partition needs a new meshlet every 64 cycles at full rate, so its contexts must cover that busy time:
+A context holds one meshlet's header, cull mask, referenced-vertex mask and remap table. It is reserved before the meshlet's reads go out and stays busy for about the read latency plus 120 cycles. Besides the 64 cycles of compaction, the meshlet's six bursts reach the partition at half a beat a cycle over about 26 cycles, and the remap build, the output registers and the release follow. A partition needs a new meshlet every 64 cycles at full rate, so its contexts must cover that busy time:
 
-``RESIDENT_CONTEXTS x 64 >= read latency + 88``
+``RESIDENT_CONTEXTS x 64 >= read latency + 120``
 
-At 64 cycles of latency this needs 3 contexts, and at the design point of 128 cycles it needs 4 (4 x 64 = 256 against 216). ``RESIDENT_CONTEXTS`` is therefore 4. With two contexts a partition would deliver a meshlet only every (128 + 88) / 2 = 108 cycles.
+At 64 cycles of latency this needs 3 contexts, and at the design point of 128 cycles it needs 4 (4 x 64 = 256 against 248). ``RESIDENT_CONTEXTS`` is therefore 4. With two contexts a partition delivers a meshlet about every (128 + 120) / 2 = 124 cycles, so the block gives one every 31 cycles.
+
+The testbench's sustained workload, run at fixed read latencies on the RTL of run 041, bears this out. With four contexts it gives 16.00 to 16.15 cycles a meshlet from 128 to 136 cycles of latency, within the goal of 16.25. Between 138 and 142 cycles the figure depends on how the latency falls against the rotation (16.72 at 138, 16.02 at 140), and from 142 to 170 cycles it lies between 16.46 and 18.05. With two contexts it gives 30.88 cycles a meshlet at 128 cycles of latency, 23.62 at 64 and 19.87 at 32.
 
 Strict rotation
 ---------------

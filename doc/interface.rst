@@ -27,7 +27,7 @@ Clocks and resets
      - in
      - Fabric reset, active low, synchronous to ``fab_clk``.
 
-No signal crosses between the two clock domains.
+No signal crosses between the two clock domains. Either clock can stop between edges, for any length of time, and start again, and the other domain carries on unaffected. While its clock is stopped, a domain holds its state and the values on its outputs, and it resumes from that state at the next edge. A clock can also never start. The other domain then runs normally, and the outputs of the unclocked domain are undefined. A reset pin acts only at edges of its own clock, so you reset a domain with its clock running.
 
 Command interface
 -----------------
@@ -72,21 +72,23 @@ Bits 63:60 of a command word give its opcode.
      - none
      - The word is taken and ignored.
 
-Bits outside the fields of a command (REPLAY bits 5:0, CONFIG bits 59:36) are ignored. List addresses wrap at 40 bits.
+Bits outside the fields of a command (REPLAY bits 5:0, CONFIG bits 59:36) are ignored.
 
-The decoder holds one command word at a time and takes the next word only after it has finished with the held one. Commands therefore act in the order they were given, and ``cmd_ready`` is low for at least the cycle after every transfer. How long a word is held depends on the work in flight, as the table below gives. The block is idle when the list walker has no replay, no AXI read is outstanding, the distributor and the fill links are empty and every partition has released all its contexts.
+The decoder holds one command word at a time and takes the next word only after it has finished with the held one. Commands therefore act in the order they were given. A word is finished at the first edge after its transfer unless work in flight holds it, as the table below gives. ``cmd_ready`` is low from the transfer until the word is finished and high again at the next edge, so words that are not held can transfer at every second edge. The block is idle when the list walker has no replay, no AXI read is outstanding, the distributor and the fill links are empty and every partition has released all its contexts.
 
 .. list-table:: Command words that meet work in flight
    :header-rows: 1
 
    * - Held word
      - Outcome
-   * - REPLAY while the walker runs a replay
-     - Held, with ``cmd_ready`` low, until the walker has issued every read of the running replay. It is handed to the walker in that cycle, and its meshlets follow the running replay's in the rotation.
+   * - REPLAY of 1 or more entries while the walker runs a replay
+     - Held until every entry of the running list has returned and been checked and the walker has passed every list and meshlet read of that replay to the read master, where up to two of them can still wait for ``axi_arready``. It is handed to the walker at the next edge, and its meshlets follow the running replay's in the rotation.
+   * - REPLAY of 1 or more entries while the walker runs no replay
+     - Handed to the walker at the first edge after the transfer, whatever reads are still outstanding.
    * - REPLAY with an entry count of 0, or a word with another opcode
-     - Finished in the cycle after it is taken, whatever is in flight. It does nothing.
+     - Finished at the first edge after the transfer, whatever is in flight. It does nothing.
    * - CONFIG
-     - Held, with ``cmd_ready`` low, until the block is idle. The register is written in the cycle after the first cycle, counting from the transfer, in which the block is idle, so the write applies to every later replay and to none before it.
+     - Held until the block is idle. The register is written in the cycle after the first cycle, counting from the transfer, in which the block is idle, so the write applies to every later replay and to none before it. A CONFIG that meets an idle block therefore writes at the first edge after the transfer.
 
 Configuration registers
 -----------------------
@@ -232,7 +234,7 @@ The read master sits on the south edge. It has one ID, so the ID signals are lef
      - 1
      - Last beat of a burst. The block counts beats itself and does not read it.
 
-No burst crosses a 4 KB boundary. List reads are bursts of up to 8 beats that end at the list's end or at a 4 KB boundary. Index and vertex reads are 2-beat bursts, with a 1-beat burst for an odd last beat. At most 64 bursts are outstanding. The walker reads list entries ahead into a ring of 256 entries and interleaves list reads with index and vertex reads, so a long list does not hold back the partitions. A meshlet's cull mask and descriptor are read back from the ring when its first burst reaches the head of the return order, ahead of its first beat, and go to its partition before its index words.
+No burst crosses a 4 KB boundary. A list burst is 8 beats, shorter only where the list ends or a 4 KB boundary comes first. Index and vertex reads are 2-beat bursts, with a 1-beat burst for an odd last beat. All read addresses (list, index data and vertex list) wrap at 40 bits. At most 64 bursts are outstanding. The walker reads list entries ahead into a ring of 256 entries and interleaves list reads with index and vertex reads, so a long list does not hold back the partitions. A meshlet's cull mask and descriptor are read back from the ring when its first burst reaches the head of the return order, ahead of its first beat, and go to its partition before its index words.
 
 Bursts come from three kinds of source: the next list burst, the first burst of the next meshlet in the rotation, and the next burst of each partition's meshlet in progress. Within each kind the order is fixed. List bursts follow the list. A partition has at most one meshlet in progress on the read port, and its bursts go out in meshlet order, index data before the vertex list and each in ascending address order. The table below gives which source goes first where they meet. Which sources are ready in a given cycle depends on the read latency and on back-pressure, so the interleaving of the kinds and of the partitions on the AR channel is free, and you must not predict it from the list. Only the order within each kind, and what each link carries, follow from the inputs.
 
@@ -296,7 +298,7 @@ Each raster link ``rasK_`` (K = 0 to 3) is on the north edge. It carries up to t
 
 Triangles leave in increasing triangle number within a meshlet, ``tri0`` before ``tri1``, and meshlets leave in the order the partition received them. Both triangles of a cycle come from the same index word, so a cycle never holds triangles of two meshlets. A meshlet with no surviving triangle sends nothing on its raster link. With flip winding set, the second and third slots are exchanged.
 
-A link holds 24 credits after reset, one per triangle. The partition spends a credit for each triangle it issues and issues a pair (or a single) only while at least 2 credits remain. A triangle is on the link two cycles after the partition decides to issue it. The raster side returns each credit 5 cycles after the cycle in which its triangle was on the link, at most two a cycle, and the partition can spend it 2 cycles after it was on ``rasK_credit``. The round trip, from the decision to issue to the credit being spendable again, is therefore 9 cycles, 4 of them inside the partition, and 2 x 9 + 2 = 20 credits keep the link busy at two triangles a cycle. A credit on ``rasK_credit`` in cycle t joins the count at the end of cycle t + 1, in the same update that takes the credits of any issue decided in cycle t + 1. The decision of a cycle uses the count from the start of that cycle, so it never counts a credit returned in the same cycle. The raster side can never receive more than 24 triangles that it has not yet returned.
+A link holds 24 credits after reset, one per triangle. The partition spends a credit for each triangle it issues and issues a pair (or a single) only while at least 2 credits remain. A triangle is on the link two cycles after the partition decides to issue it. The raster side returns at most two credits a cycle, and the partition can spend a credit 2 cycles after it was on ``rasK_credit``. The link is budgeted for a raster side that returns each credit 5 cycles after the cycle in which its triangle was on the link. The round trip, from the decision to issue to the credit being spendable again, is then 9 cycles, 4 of them inside the partition, and 2 x 9 + 2 = 20 credits keep the link busy at two triangles a cycle. A raster side may return any credit later, and the link then runs slower but loses nothing. A credit on ``rasK_credit`` in cycle t joins the count at the end of cycle t + 1, in the same update that takes the credits of any issue decided in cycle t + 1. The decision of a cycle uses the count from the start of that cycle, so it never counts a credit returned in the same cycle. The raster side can never receive more than 24 triangles that it has not yet returned.
 
 The respin raises the threshold to 4 and the raster side's return latency to 6 cycles (2 x 10 + 4 = 24).
 
@@ -345,7 +347,7 @@ Each vertex-launch link ``vtxK_`` is a valid/ready link on the north edge. A bea
 
 The referenced vertices of a meshlet leave in compact-slot order, four to a beat except the last beat. A meshlet with no referenced vertex sends nothing. Lanes above ``vtxK_count`` are undefined.
 
-A partition holds up to four meshlets at once, one in each of its resident contexts, and sends the triangles and the vertices of each independently. The raster link and the vertex-launch link of one partition are therefore not ordered against each other, and a meshlet's vertices can leave before, during or after its triangles. A context is freed only when both of its streams are done. While one link is held inside meshlet m (by credits or by ``vtxK_ready``), the other can finish meshlets m to m + 3 of its partition and then waits.
+A partition holds up to ``RESIDENT_CONTEXTS`` meshlets at once (a package parameter of 2 to 4, set to 4), one in each of its resident contexts, and sends the triangles and the vertices of each independently. The raster link and the vertex-launch link of one partition are therefore not ordered against each other, and a meshlet's vertices can leave before, during or after its triangles. A context is freed only when both of its streams are done. While one link is held inside meshlet m (by credits or by ``vtxK_ready``), the other can finish meshlets m to m + ``RESIDENT_CONTEXTS`` - 1 of its partition and then waits.
 
 Pass-through bus
 ----------------
@@ -398,7 +400,7 @@ Let P be the first rising edge of a clock at which its reset pin is sampled low,
      - 0 from edge P
      - carries the beat captured at edge R + 3 and later ones, each 4 cycles after it was on ``fab_in``
 
-Closing outputs change only at a clock edge, so a receiver that keeps running never sees them change inside a cycle. Between P and R + 3 no port takes a transfer: ``cmd_ready`` and ``axi_rready`` stay low, and ``rasK_credit`` and ``vtxK_ready`` are ignored. A credit sampled at edge R + 3 or later counts, so a raster side that leaves its own reset with the block returns nothing before that edge.
+Closing outputs change only at a clock edge, so a receiver that keeps running never sees them change inside a cycle. A port that is still open in the cycle before edge P (``cmd_ready`` high in that cycle, for example) takes a transfer at edge P itself. That transfer completes at the pins, and the reset then loses whatever the block took in with it. From edge P + 1 to edge R + 3, no valid/ready port takes a transfer and ``vtxK_ready`` is ignored, because the outputs in the table rise no earlier than edge R + 3. The first transfer can therefore fall at edge R + 4. A credit sampled at any edge from P to R + 2 is lost, and one sampled at edge R + 3 or later counts, so a raster side that leaves its own reset with the block returns nothing before that edge.
 
 Inside the block, the top's core logic and the four partitions are reset at the same edges, P + 3 to R + 2, however short the pulse: each partition registers its copy of the bridge's second stage once more, and the top's logic takes the bridge's third stage. No transfer between the top and a partition can then fall between their two resets.
 

@@ -234,7 +234,7 @@ The read master sits on the south edge. It has one ID, so the ID signals are lef
      - 1
      - Last beat of a burst. The block counts beats itself and does not read it.
 
-No burst crosses a 4 KB boundary. A list burst is 8 beats, shorter only where the list ends or a 4 KB boundary comes first. Index and vertex reads are 2-beat bursts, with a 1-beat burst for an odd last beat. All read addresses (list, index data and vertex list) wrap at 40 bits. At most 64 bursts are outstanding. The walker reads list entries ahead into a ring of 256 entries and interleaves list reads with index and vertex reads, so a long list does not hold back the partitions. A meshlet's cull mask and descriptor are read back from the ring when its first burst reaches the head of the return order, ahead of its first beat, and go to its partition before its index words.
+No burst crosses a 4 KB boundary. A list burst is 8 beats, shorter only where the list ends or a 4 KB boundary comes first. Index and vertex reads are 2-beat bursts, with a 1-beat burst for an odd last beat. All read addresses (list, index data and vertex list) wrap at 40 bits. At most 64 bursts are outstanding. The walker reads list entries ahead into a ring of 256 entries and interleaves list reads with index and vertex reads, so a long list does not hold back the partitions. A meshlet's cull mask and descriptor are read back from the ring once its first burst has been issued, in a cycle without a list beat, and go to its partition ahead of its first index word.
 
 Bursts come from three kinds of source: the next list burst, the first burst of the next meshlet in the rotation, and the next burst of each partition's meshlet in progress. Within each kind the order is fixed. List bursts follow the list. A partition has at most one meshlet in progress on the read port, and its bursts go out in meshlet order, index data before the vertex list and each in ascending address order. The table below gives which source goes first where they meet. Which sources are ready in a given cycle depends on the read latency and on back-pressure, so the interleaving of the kinds and of the partitions on the AR channel is free, and you must not predict it from the list. Only the order within each kind, and what each link carries, follow from the inputs.
 

@@ -498,6 +498,42 @@ def reset_after(case):
     replay_random(case, [17, 23], 0x00780000, 20)
 
 
+def reset_credit(case):
+    rng = case.random
+    entries = []
+    for n in range(model.PARTITIONS):
+        entries.append(Entry(
+            mask=ALL_ONES,
+            index_address=case.alias(case.index_data(full_triangles(rng))),
+            vertex_address=case.alias(case.vertex_list(random_indices(rng, model.MAX_VERTICES))),
+            triangle_count=model.MAX_TRIANGLES,
+            vertex_count=model.MAX_VERTICES,
+            meshlet_id=0x00B00000 + n,
+            draw_id=0xB1))
+    address = case.visible_list(entries)
+    case.replay(address, len(entries))
+
+
+def culled_reads(case):
+    rng = case.random
+    index_blocks = [case.index_data(full_triangles(rng)) for _ in range(29)]
+    vertex_lists = [case.vertex_list(random_indices(rng, model.MAX_VERTICES)) for _ in range(23)]
+
+    # Cull every triangle, so that each meshlet costs its 13 beats and sends nothing
+    entries = []
+    for n in range(300):
+        entries.append(Entry(
+            mask=0,
+            index_address=case.alias(index_blocks[n % 29]),
+            vertex_address=case.alias(vertex_lists[n % 23]),
+            triangle_count=model.MAX_TRIANGLES,
+            vertex_count=model.MAX_VERTICES,
+            meshlet_id=0x00C00000 + n,
+            draw_id=0xC1))
+    address = case.visible_list(entries)
+    case.replay(address, len(entries))
+
+
 CASES = (
     ("workload", workload, 11, 0, WINDOW_BYTES),
     ("random_culls", random_culls, 12, 0, WINDOW_BYTES),
@@ -510,6 +546,8 @@ CASES = (
     ("boundary_4k", boundary_4k, 16, 0, WINDOW_BYTES),
     ("reset_before", reset_before, 17, 0, WINDOW_BYTES // 2),
     ("reset_after", reset_after, 18, WINDOW_BYTES // 2, WINDOW_BYTES),
+    ("reset_credit", reset_credit, 22, 0, WINDOW_BYTES),
+    ("culled_reads", culled_reads, 23, 0, WINDOW_BYTES),
 )
 
 

@@ -210,7 +210,9 @@ class ModelTest(unittest.TestCase):
             block.run(word for _, word in case.commands)
             for partition in range(model.PARTITIONS):
                 good += stream_rules(block.raster[partition], block.vertex[partition])
-        bad = stream_rules(block.raster[0], block.vertex[0][:3] + block.vertex[0][4:])
+            if len(block.vertex[0]) > 4:
+                sample = block
+        bad = stream_rules(sample.raster[0], sample.vertex[0][:3] + sample.vertex[0][4:])
         self.expect_pass_and_fail("stream rules on every case", good, bad)
 
     # Write a case, read it back as the bench does, and run the model from the files

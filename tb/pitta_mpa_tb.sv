@@ -835,9 +835,8 @@ module pitta_mpa_tb;
     longint quiet_since;
     int     vertices_before;
 
-    // Hold vertex launch until the reads and the raster links have stopped. A
-    // one-cycle reset reaches the partitions after their links have closed, so
-    // rasK_last of a closed link can still show a triangle that was not sent.
+    // Hold vertex launch until the reads and the raster links have stopped, so
+    // that the reset meets the launchers alone
     set_vertex_ready(0);
     quiet_since = longint'(cycle);
     while (total_triangles_received() == 0 || longint'(cycle) - quiet_since < LAUNCH_QUIET) begin
@@ -865,9 +864,7 @@ module pitta_mpa_tb;
     u_command.load_at_reset(case_dir, counts[0]);
 
     // Pull the pin low for one edge, in a cycle that offers no meshlet's last
-    // vertex beat. The context that such a beat frees is released to the
-    // distributor after the distributor's own reset, which would then count
-    // one free context more than the partition has.
+    // vertex beat. The launch position of reset_pulse takes such a beat.
     @(negedge core_clk);
     while (last_vertex_offered()) begin
       @(negedge core_clk);
@@ -1042,6 +1039,116 @@ module pitta_mpa_tb;
     end
   endtask
 
+  // Core reset with raster credits one edge after it starts
+  localparam logic [1:0] CREDIT_IN_RESET = 2'd2;
+  localparam int RESET_WINDOW_EDGES = 6;
+
+  function automatic bit credits_home();
+    bit home = 1'b1;
+    for (int k = 0; k < LINKS; k++) begin
+      home &= credit_model[k] == CREDITS;
+    end
+    return home;
+  endfunction
+
+  function automatic bit vertex_streams_complete();
+    bit all = 1'b1;
+    for (int k = 0; k < LINKS; k++) begin
+      all &= vertices_complete[k];
+    end
+    return all;
+  endfunction
+
+  task automatic hold_credits(input bit on);
+    link[0].u_raster.hold_credits(on);
+    link[1].u_raster.hold_credits(on);
+    link[2].u_raster.hold_credits(on);
+    link[3].u_raster.hold_credits(on);
+  endtask
+
+  // Check the credit and ready inputs that edge P + offset samples. Called
+  // at the falling edge before it.
+  task automatic expect_window_inputs(input int offset);
+    logic [1:0] wanted;
+    wanted = (offset == 1) ? CREDIT_IN_RESET : 2'd0;
+    for (int k = 0; k < LINKS; k++) begin
+      if (ras_credit[k] != wanted || !vtx_ready[k]) begin
+        fail($sformatf("edge P + %0d samples ras%0d_credit %0d and vtx%0d_ready %0d, the run needs %0d and 1",
+                       offset, k, ras_credit[k], k, vtx_ready[k], wanted));
+      end
+    end
+  endtask
+
+  // Finish the replay, reset with credits at edge P + 1, then replay again
+  // with credits held back until every link stalls
+  task automatic reset_with_credit();
+    longint quiet_since;
+    int     allowed;
+
+    // Let the replay end and every credit come back
+    quiet_since = longint'(cycle);
+    while (!streams_complete() || !credits_home() || longint'(cycle) - quiet_since < LAUNCH_QUIET) begin
+      @(posedge core_clk);
+      if (!links_quiet() || reads_outstanding != 0) begin
+        quiet_since = longint'(cycle);
+      end
+    end
+    $display("cycle %0d: replay done, no read outstanding and %0d credits on every raster link", cycle, CREDITS);
+
+    // Reset at edges P and P + 1, with credits at P + 1 and vtxK_ready high up to R + 3
+    load_links(case_dir, counts, 1'b0, 1'b1);
+    u_command.load_at_reset(case_dir, counts[0]);
+    hold_credits(1'b1);
+    set_vertex_ready(100);
+    @(negedge core_clk);
+    link[0].u_raster.credit_in_reset(CREDIT_IN_RESET);
+    link[1].u_raster.credit_in_reset(CREDIT_IN_RESET);
+    link[2].u_raster.credit_in_reset(CREDIT_IN_RESET);
+    link[3].u_raster.credit_in_reset(CREDIT_IN_RESET);
+    core_rst_n <= 1'b0;
+    $display("cycle %0d: core_rst_n low for edges P and P + 1, with %0d credits on every link at P + 1", cycle,
+             CREDIT_IN_RESET);
+    for (int offset = 0; offset < RESET_WINDOW_EDGES; offset++) begin
+      if (offset == 2) begin
+        core_rst_n <= 1'b1;
+      end
+      expect_window_inputs(offset);
+      @(posedge core_clk);
+      $display("cycle %0d: edge P + %0d at %0.3f ns samples core_rst_n %0d, rasK_credit %0d %0d %0d %0d", cycle, offset,
+               $realtime, core_rst_n, ras_credit[0], ras_credit[1], ras_credit[2], ras_credit[3]);
+      @(negedge core_clk);
+    end
+    $display("cycle %0d: edge R + 3 passed, replaying the case with every credit held back", cycle);
+
+    // Count the triangles that each link sends before it stalls
+    allowed = CREDITS - credit_threshold + 2;
+    for (int k = 0; k < LINKS; k++) begin
+      if (triangles_expected[k] <= allowed) begin
+        fail($sformatf("raster %0d: the case has %0d triangles, too few to stall the link", k, triangles_expected[k]));
+      end
+    end
+    quiet_since = longint'(cycle);
+    while (!vertex_streams_complete() || reads_outstanding != 0 || longint'(cycle) - quiet_since < LAUNCH_QUIET) begin
+      @(posedge core_clk);
+      for (int k = 0; k < LINKS; k++) begin
+        if (ras_valid[k] != 2'b00) begin
+          quiet_since = longint'(cycle);
+        end
+      end
+    end
+    $display("cycle %0d: raster links stalled after %0d %0d %0d %0d triangles", cycle, triangles_received[0],
+             triangles_received[1], triangles_received[2], triangles_received[3]);
+    for (int k = 0; k < LINKS; k++) begin
+      if (triangles_received[k] != allowed) begin
+        fail($sformatf("raster %0d: %0d triangles sent with every credit held back, expected %0d from %0d credits after the reset",
+                       k, triangles_received[k], allowed, CREDITS));
+        return;
+      end
+    end
+    $display("cycle %0d: every link held %0d credits after the reset, returning them", cycle, CREDITS);
+    hold_credits(1'b0);
+  endtask
+
   // Wait until the block is idle and every record has arrived
   task automatic finish_run();
     int bursts_at_idle;
@@ -1214,7 +1321,7 @@ module pitta_mpa_tb;
         vtx_ready_pct = 20;
         slowdown = 6;
       end
-      "reset_core", "reset_pulse": begin
+      "reset_core", "reset_pulse", "reset_credit": begin
         arready_pct = 100;
         rvalid_pct = 100;
         vtx_ready_pct = 100;
@@ -1236,6 +1343,9 @@ module pitta_mpa_tb;
     if (test_name == "reset_pulse") begin
       entries *= (pulse_position == "all") ? 4 : 2;
     end
+    if (test_name == "reset_credit") begin
+      entries *= 2;
+    end
     cycle_budget = 20000 + 24 * slowdown * entries;
 
     // Reset and start
@@ -1252,6 +1362,7 @@ module pitta_mpa_tb;
       end
       "reset_fab":  fabric_reset_in_traffic();
       "reset_pulse": core_pulses_in_traffic();
+      "reset_credit": reset_with_credit();
       default: ;
     endcase
 

@@ -41,6 +41,11 @@ module tb_raster_sink #(
   int          eligible;
   int          gap;
   int          single_wait;
+  bit          hold;
+
+  // Credits driven in the next reset cycle
+  logic [1:0]  reset_credit;
+  bit          reset_credit_armed;
 
   initial begin
     credit = 2'd0;
@@ -53,6 +58,8 @@ module tb_raster_sink #(
     cut = 1'b0;
     next_pending = 1'b0;
     starve = 1'b0;
+    hold = 1'b0;
+    reset_credit_armed = 1'b0;
     clear_credits();
   end
 
@@ -78,6 +85,18 @@ module tb_raster_sink #(
   task automatic configure(input int return_latency, input bit starve_credits);
     latency = return_latency;
     starve = starve_credits;
+  endtask
+
+  // Keep due credits back until released, then return them two a cycle
+  task automatic hold_credits(input bit on);
+    hold = on;
+  endtask
+
+  // Drive credits in the cycle after the next reset edge, as a raster side
+  // that is not reset with the block would
+  task automatic credit_in_reset(input logic [1:0] value);
+    reset_credit = value;
+    reset_credit_armed = 1'b1;
   endtask
 
   // Load the expected stream of a case; a cut stream is checked as a prefix
@@ -131,7 +150,8 @@ module tb_raster_sink #(
     if (!rst_n) begin
       armed = 1'b1;
       clear_credits();
-      credit <= 2'd0;
+      credit <= reset_credit_armed ? reset_credit : 2'd0;
+      reset_credit_armed = 1'b0;
       if (next_pending) begin
         load(next_case, next_count, next_cut);
         next_pending = 1'b0;
@@ -186,6 +206,11 @@ module tb_raster_sink #(
       end else if (eligible == 1 && single_wait >= 12) begin
         give = 1;
         gap = $urandom_range(9, 1);
+      end
+
+      // Keep every due credit while held
+      if (hold) begin
+        give = 0;
       end
       single_wait = (eligible == 1 && give == 0) ? single_wait + 1 : 0;
       eligible -= give;

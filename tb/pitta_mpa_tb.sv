@@ -11,6 +11,7 @@ module pitta_mpa_tb;
   localparam longint PROGRESS_INTERVAL = 4000;
   localparam logic [6:0] HELD_ATTRIBUTES = 7'h6B;
   localparam longint LAUNCH_QUIET = 64;
+  localparam real READ_RATE_LIMIT = 13.6;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -443,10 +444,12 @@ module pitta_mpa_tb;
   int         boundary_vertices [2][0:COMMAND_WORDS][LINKS];
   logic [3:0] triangle_word [2][LINKS][0:RECORDS-1];
   int         boundary_table;
+  int         beats_expected [2];
   bit         respin;
 
   task automatic count_entry(input int table_number, input logic [13:0] beat, input logic [31:0] partition_config,
-                             inout int rotation, inout int triangles [LINKS], inout int vertices [LINKS]);
+                             inout int rotation, inout int triangles [LINKS], inout int vertices [LINKS],
+                             inout int beats);
     logic [511:0] entry;
     logic [7:0]   triangle_count;
     logic [6:0]   vertex_count;
@@ -471,6 +474,7 @@ module pitta_mpa_tb;
     end
     link_number = rotation % LINKS;
     rotation++;
+    beats += (int'(triangle_count) + 15) / 16 + (int'(vertex_count) + 15) / 16;
 
     // Send nothing for a meshlet with an error on its data
     index_beat = {entry[147:135], 1'b0};
@@ -514,6 +518,7 @@ module pitta_mpa_tb;
     int          rotation;
     int          triangles [LINKS];
     int          vertices [LINKS];
+    int          beats;
     int          total;
 
     total = int'(values[0]);
@@ -525,6 +530,7 @@ module pitta_mpa_tb;
     end
     partition_config = '0;
     rotation = 0;
+    beats = 0;
     for (int k = 0; k < LINKS; k++) begin
       triangles[k] = 0;
       vertices[k] = 0;
@@ -544,11 +550,13 @@ module pitta_mpa_tb;
         partition_config = word[31:0];
       end
       if (word[63:60] == 4'h1) begin
+        beats += int'(word[59:40]);
         for (int n = 0; n < int'(word[59:40]); n++) begin
-          count_entry(table_number, word[19:6] + 14'(n), partition_config, rotation, triangles, vertices);
+          count_entry(table_number, word[19:6] + 14'(n), partition_config, rotation, triangles, vertices, beats);
         end
       end
     end
+    beats_expected[table_number] = beats;
 
     // Check the count against the case's own
     for (int k = 0; k < LINKS; k++) begin
@@ -567,12 +575,20 @@ module pitta_mpa_tb;
   bit  config_quiet;
   bit  probe_applied;
 
+  // Window of the read rate, from the first REPLAY word to idle
+  bit     replay_seen;
+  longint replay_cycle;
+  int     replay_beats;
+  longint idle_cycle;
+  int     idle_beats;
+
   initial begin
     words_seen = 0;
     config_pending = 1'b0;
     config_word_number = 0;
     config_quiet = 1'b0;
     probe_applied = 1'b0;
+    replay_seen = 1'b0;
     boundary_table = 0;
   end
 
@@ -600,6 +616,7 @@ module pitta_mpa_tb;
       words_seen = 0;
       config_pending = 1'b0;
       config_quiet = 1'b0;
+      replay_seen = 1'b0;
     end else if (checking) begin
       if (config_quiet && (axi_arvalid || !links_quiet())) begin
         fail("the block issued a read or sent on a link after a CONFIG word was applied, before the next REPLAY");
@@ -612,6 +629,8 @@ module pitta_mpa_tb;
         config_quiet = 1'b1;
         if (config_word_number >= commands_total) begin
           probe_applied = 1'b1;
+          idle_cycle = longint'(cycle);
+          idle_beats = beats_sent;
         end
       end
 
@@ -623,6 +642,11 @@ module pitta_mpa_tb;
         end
         if (cmd_data[63:60] == 4'h1 && cmd_data[59:40] != 20'd0) begin
           config_quiet = 1'b0;
+          if (!replay_seen) begin
+            replay_seen = 1'b1;
+            replay_cycle = longint'(cycle);
+            replay_beats = beats_sent;
+          end
         end
         words_seen++;
       end
@@ -1193,8 +1217,12 @@ module pitta_mpa_tb;
     end
   endtask
 
-  // Summarise the run and print the workload figure
+  // Summarise the run and print the throughput figures
   task automatic report();
+    longint cycles;
+    int     beats;
+    real    per_meshlet;
+
     $display("received %0d triangles and %0d vertices, %0d bursts and %0d beats read, %0d pass-through beats checked",
              total_triangles_received(), total_vertices_received(), bursts_taken, beats_sent, passthrough_checked);
     if (passthrough_checked == 0) begin
@@ -1207,6 +1235,25 @@ module pitta_mpa_tb;
       $display("steady state: %0d meshlets in %0d cycles after the first 16", meshlets_measured,
                measure_end - measure_start);
       $display("FIGURE cycles_per_meshlet %0.2f", real'(measure_end - measure_start) / real'(meshlets_measured));
+    end
+    if (test_name == "read_rate") begin
+      if (!replay_seen || !probe_applied || counts[10] == 0) begin
+        fail("no REPLAY word and no idle block to measure the read rate between");
+      end
+      cycles = idle_cycle - replay_cycle;
+      beats = idle_beats - replay_beats;
+      per_meshlet = real'(cycles) / real'(counts[10]);
+      $display("read rate: %0d meshlets and %0d beats in %0d cycles from the REPLAY word to idle", counts[10], beats,
+               cycles);
+      $display("FIGURE read_cycles_per_meshlet %0.2f", per_meshlet);
+      $display("FIGURE read_beats_per_cycle %0.3f", real'(beats) / real'(cycles));
+      if (beats != beats_expected[0]) begin
+        fail($sformatf("%0d beats read, the case needs %0d", beats, beats_expected[0]));
+      end
+      if (per_meshlet > READ_RATE_LIMIT) begin
+        fail($sformatf("%0.2f cycles a meshlet on the read side, above the limit of %0.1f", per_meshlet,
+                       READ_RATE_LIMIT));
+      end
     end
   endtask
 
@@ -1298,6 +1345,14 @@ module pitta_mpa_tb;
       "latency_64": begin
         latency_low = 64;
         latency_high = 64;
+        arready_pct = 100;
+        rvalid_pct = 100;
+        vtx_ready_pct = 100;
+        slowdown = 1;
+      end
+      "read_rate": begin
+        latency_low = 4;
+        latency_high = 4;
         arready_pct = 100;
         rvalid_pct = 100;
         vtx_ready_pct = 100;

@@ -616,6 +616,7 @@ module pitta_mpa_tb;
       words_seen = 0;
       config_pending = 1'b0;
       config_quiet = 1'b0;
+      probe_applied = 1'b0;
       replay_seen = 1'b0;
     end else if (checking) begin
       if (config_quiet && (axi_arvalid || !links_quiet())) begin
@@ -1257,75 +1258,17 @@ module pitta_mpa_tb;
     end
   endtask
 
-  // Run
-  initial begin
-    int     latency_low;
-    int     latency_high;
-    int     arready_pct;
-    int     rvalid_pct;
-    int     vtx_ready_pct;
-    int     credit_latency;
-    bit     starve;
-    longint slowdown;
-    longint entries;
+  // Set the latencies and back-pressure of a test, and how many cycles a
+  // list entry may take
+  task automatic choose_profile(input string name, output longint slowdown);
+    int latency_low;
+    int latency_high;
+    int arready_pct;
+    int rvalid_pct;
+    int vtx_ready_pct;
+    int credit_latency;
+    bit starve;
 
-    // Let every model initialise before loading the case
-    checking = 1'b0;
-    #0.1;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("case=%s", case_dir)) begin
-      case_dir = test_name;
-    end
-    if (!$value$plusargs("cases=%s", case_root)) begin
-      case_root = "tests/cases";
-    end
-    case_dir = {case_root, "/", case_dir};
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    if (!$value$plusargs("revision=%s", revision)) begin
-      revision = "base";
-    end
-    if (revision != "base" && revision != "respin") begin
-      fail($sformatf("unknown revision %s", revision));
-    end
-    respin = (revision == "respin");
-    credit_threshold = respin ? 4 : 2;
-    void'($urandom(seed));
-    $display("BENCH test=%s case=%s seed=%0d revision %s core period %0.4f ns", test_name, case_dir, seed, revision,
-             core_period_ns);
-
-    // Load the case
-    read_counts(case_dir, counts);
-    u_axi.load(case_dir, counts[9], counts[0]);
-    u_command.load(case_dir, counts[0]);
-    count_records(case_dir, counts, 0);
-    if (test_name == "reset_core") begin
-      load_links(case_dir, counts, 1'b1, 1'b0);
-      if (!$value$plusargs("case2=%s", second_case_dir)) begin
-        second_case_dir = "reset_after";
-      end
-      second_case_dir = {case_root, "/", second_case_dir};
-      read_counts(second_case_dir, second_counts);
-      u_axi.load(second_case_dir, second_counts[9], second_counts[0]);
-      count_records(second_case_dir, second_counts, 1);
-    end else if (test_name == "reset_pulse") begin
-      load_links(case_dir, counts, 1'b1, 1'b0);
-      if (!$value$plusargs("pulse=%s", pulse_position)) begin
-        pulse_position = "all";
-      end
-      if (pulse_position != "all" && pulse_position != "launch" && pulse_position != "raster" &&
-          pulse_position != "read") begin
-        fail($sformatf("unknown reset position %s", pulse_position));
-      end
-      $display("one-cycle core resets: %s", pulse_position == "all" ? "launch, raster and read in turn" : pulse_position);
-    end else begin
-      load_links(case_dir, counts, 1'b0, 1'b0);
-    end
-
-    // Choose the latencies and back-pressure
     latency_low = 20;
     latency_high = 200;
     arready_pct = 85;
@@ -1333,7 +1276,7 @@ module pitta_mpa_tb;
     vtx_ready_pct = 85;
     starve = 1'b0;
     slowdown = 2;
-    case (test_name)
+    case (name)
       "workload", "config_between": begin
         latency_low = 128;
         latency_high = 128;
@@ -1389,6 +1332,147 @@ module pitta_mpa_tb;
       credit_latency = respin ? 6 : 5;
     end
     set_profile(latency_low, latency_high, arready_pct, rvalid_pct, vtx_ready_pct, credit_latency, starve);
+  endtask
+
+  // Tests that may follow another in one run, each from a core reset
+  string step_tests [$];
+  string step_cases [$];
+  int    step_seeds [$];
+
+  function automatic bit profile_only(input string name);
+    return name == "random_culls" || name == "short_empty" || name == "config_between" || name == "credit_starve" ||
+           name == "backpressure" || name == "malformed" || name == "boundary_4k" || name == "latency_64";
+  endfunction
+
+  // Read +then=TEST:CASE[:SEED],... into the step lists
+  task automatic read_steps();
+    string text;
+    string fields [$];
+    string field;
+
+    if (!$value$plusargs("then=%s", text)) begin
+      return;
+    end
+    if (!profile_only(test_name)) begin
+      fail($sformatf("test %s runs a sequence of its own and cannot take +then", test_name));
+    end
+    text = {text, ","};
+    field = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == ":" || text[i] == ",") begin
+        fields.push_back(field);
+        field = "";
+      end else begin
+        field = {field, text.substr(i, i)};
+      end
+      if (text[i] == ",") begin
+        if (fields.size() < 2 || fields.size() > 3 || !profile_only(fields[0]) || fields[1] == "") begin
+          fail($sformatf("cannot read step %0d of +then, which must be TEST:CASE or TEST:CASE:SEED with a test that has only a profile",
+                         step_tests.size() + 1));
+        end
+        step_tests.push_back(fields[0]);
+        step_cases.push_back(fields[1]);
+        step_seeds.push_back((fields.size() == 3) ? fields[2].atoi() : 1);
+        fields.delete();
+      end
+    end
+    $display("then %0d more tests, each after a core reset", step_tests.size());
+  endtask
+
+  // Load the next test's case and start it from a core reset
+  task automatic start_step(input int number);
+    longint slowdown;
+
+    test_name = step_tests[number];
+    case_dir = {case_root, "/", step_cases[number]};
+    seed = step_seeds[number];
+    void'($urandom(seed));
+    $display("cycle %0d: step %0d of %0d, test=%s case=%s seed=%0d", cycle, number + 2, step_tests.size() + 1,
+             test_name, case_dir, seed);
+
+    // Replace the case while the block is idle
+    read_counts(case_dir, counts);
+    u_axi.clear();
+    u_axi.load(case_dir, counts[9], counts[0]);
+    count_records(case_dir, counts, 0);
+    load_links(case_dir, counts, 1'b0, 1'b1);
+    u_command.load_at_reset(case_dir, counts[0]);
+    choose_profile(test_name, slowdown);
+    cycle_budget = longint'(cycle) + 20000 + 24 * slowdown * longint'(counts[11]);
+
+    // Reset the core domain for 8 cycles, as at the start
+    @(negedge core_clk);
+    core_rst_n <= 1'b0;
+    repeat (8) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n <= 1'b1;
+    $display("cycle %0d: core reset released, starting %0d command words", cycle, counts[0]);
+  endtask
+
+  // Run
+  initial begin
+    longint slowdown;
+    longint entries;
+
+    // Let every model initialise before loading the case
+    checking = 1'b0;
+    #0.1;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      case_dir = test_name;
+    end
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    case_dir = {case_root, "/", case_dir};
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("revision=%s", revision)) begin
+      revision = "base";
+    end
+    if (revision != "base" && revision != "respin") begin
+      fail($sformatf("unknown revision %s", revision));
+    end
+    respin = (revision == "respin");
+    credit_threshold = respin ? 4 : 2;
+    void'($urandom(seed));
+    $display("BENCH test=%s case=%s seed=%0d revision %s core period %0.4f ns", test_name, case_dir, seed, revision,
+             core_period_ns);
+    read_steps();
+
+    // Load the case
+    read_counts(case_dir, counts);
+    u_axi.load(case_dir, counts[9], counts[0]);
+    u_command.load(case_dir, counts[0]);
+    count_records(case_dir, counts, 0);
+    if (test_name == "reset_core") begin
+      load_links(case_dir, counts, 1'b1, 1'b0);
+      if (!$value$plusargs("case2=%s", second_case_dir)) begin
+        second_case_dir = "reset_after";
+      end
+      second_case_dir = {case_root, "/", second_case_dir};
+      read_counts(second_case_dir, second_counts);
+      u_axi.load(second_case_dir, second_counts[9], second_counts[0]);
+      count_records(second_case_dir, second_counts, 1);
+    end else if (test_name == "reset_pulse") begin
+      load_links(case_dir, counts, 1'b1, 1'b0);
+      if (!$value$plusargs("pulse=%s", pulse_position)) begin
+        pulse_position = "all";
+      end
+      if (pulse_position != "all" && pulse_position != "launch" && pulse_position != "raster" &&
+          pulse_position != "read") begin
+        fail($sformatf("unknown reset position %s", pulse_position));
+      end
+      $display("one-cycle core resets: %s", pulse_position == "all" ? "launch, raster and read in turn" : pulse_position);
+    end else begin
+      load_links(case_dir, counts, 1'b0, 1'b0);
+    end
+
+    // Choose the latencies and back-pressure
+    choose_profile(test_name, slowdown);
 
     // Allow 24 cycles a list entry at full rate, more under back-pressure
     entries = longint'(counts[11]);
@@ -1422,10 +1506,15 @@ module pitta_mpa_tb;
     endcase
 
     finish_run();
+    report();
 
-    if (!any_failed()) begin
+    // Run the following tests
+    for (int number = 0; number < step_tests.size(); number++) begin
+      start_step(number);
+      finish_run();
       report();
     end
+
     if (!any_failed()) begin
       $display("BENCH PASS");
     end

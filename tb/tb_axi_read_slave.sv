@@ -94,6 +94,16 @@ module tb_axi_read_slave (
     rvalid_percent = rvalid_pct;
   endtask
 
+  // Forget every loaded image, error beat and list range
+  task automatic clear();
+    for (int i = 0; i < MEMORY_BEATS; i++) begin
+      memory[i] = '0;
+      error_beat[i] = 1'b0;
+    end
+    list_start.delete();
+    list_end.delete();
+  endtask
+
   // Load a case image over the memory, adding its error beats and list ranges
   task automatic load(input string case_dir, input int error_count, input int command_count);
     string name;

@@ -11,6 +11,7 @@ module pitta_mpa_tb;
   localparam longint PROGRESS_INTERVAL = 4000;
   localparam logic [6:0] HELD_ATTRIBUTES = 7'h6B;
   localparam longint LAUNCH_QUIET = 64;
+  localparam real READ_RATE_LIMIT = 13.6;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -443,10 +444,12 @@ module pitta_mpa_tb;
   int         boundary_vertices [2][0:COMMAND_WORDS][LINKS];
   logic [3:0] triangle_word [2][LINKS][0:RECORDS-1];
   int         boundary_table;
+  int         beats_expected [2];
   bit         respin;
 
   task automatic count_entry(input int table_number, input logic [13:0] beat, input logic [31:0] partition_config,
-                             inout int rotation, inout int triangles [LINKS], inout int vertices [LINKS]);
+                             inout int rotation, inout int triangles [LINKS], inout int vertices [LINKS],
+                             inout int beats);
     logic [511:0] entry;
     logic [7:0]   triangle_count;
     logic [6:0]   vertex_count;
@@ -471,6 +474,7 @@ module pitta_mpa_tb;
     end
     link_number = rotation % LINKS;
     rotation++;
+    beats += (int'(triangle_count) + 15) / 16 + (int'(vertex_count) + 15) / 16;
 
     // Send nothing for a meshlet with an error on its data
     index_beat = {entry[147:135], 1'b0};
@@ -514,6 +518,7 @@ module pitta_mpa_tb;
     int          rotation;
     int          triangles [LINKS];
     int          vertices [LINKS];
+    int          beats;
     int          total;
 
     total = int'(values[0]);
@@ -525,6 +530,7 @@ module pitta_mpa_tb;
     end
     partition_config = '0;
     rotation = 0;
+    beats = 0;
     for (int k = 0; k < LINKS; k++) begin
       triangles[k] = 0;
       vertices[k] = 0;
@@ -544,11 +550,13 @@ module pitta_mpa_tb;
         partition_config = word[31:0];
       end
       if (word[63:60] == 4'h1) begin
+        beats += int'(word[59:40]);
         for (int n = 0; n < int'(word[59:40]); n++) begin
-          count_entry(table_number, word[19:6] + 14'(n), partition_config, rotation, triangles, vertices);
+          count_entry(table_number, word[19:6] + 14'(n), partition_config, rotation, triangles, vertices, beats);
         end
       end
     end
+    beats_expected[table_number] = beats;
 
     // Check the count against the case's own
     for (int k = 0; k < LINKS; k++) begin
@@ -567,12 +575,20 @@ module pitta_mpa_tb;
   bit  config_quiet;
   bit  probe_applied;
 
+  // Window of the read rate, from the first REPLAY word to idle
+  bit     replay_seen;
+  longint replay_cycle;
+  int     replay_beats;
+  longint idle_cycle;
+  int     idle_beats;
+
   initial begin
     words_seen = 0;
     config_pending = 1'b0;
     config_word_number = 0;
     config_quiet = 1'b0;
     probe_applied = 1'b0;
+    replay_seen = 1'b0;
     boundary_table = 0;
   end
 
@@ -600,6 +616,8 @@ module pitta_mpa_tb;
       words_seen = 0;
       config_pending = 1'b0;
       config_quiet = 1'b0;
+      probe_applied = 1'b0;
+      replay_seen = 1'b0;
     end else if (checking) begin
       if (config_quiet && (axi_arvalid || !links_quiet())) begin
         fail("the block issued a read or sent on a link after a CONFIG word was applied, before the next REPLAY");
@@ -612,6 +630,8 @@ module pitta_mpa_tb;
         config_quiet = 1'b1;
         if (config_word_number >= commands_total) begin
           probe_applied = 1'b1;
+          idle_cycle = longint'(cycle);
+          idle_beats = beats_sent;
         end
       end
 
@@ -623,6 +643,11 @@ module pitta_mpa_tb;
         end
         if (cmd_data[63:60] == 4'h1 && cmd_data[59:40] != 20'd0) begin
           config_quiet = 1'b0;
+          if (!replay_seen) begin
+            replay_seen = 1'b1;
+            replay_cycle = longint'(cycle);
+            replay_beats = beats_sent;
+          end
         end
         words_seen++;
       end
@@ -835,9 +860,8 @@ module pitta_mpa_tb;
     longint quiet_since;
     int     vertices_before;
 
-    // Hold vertex launch until the reads and the raster links have stopped. A
-    // one-cycle reset reaches the partitions after their links have closed, so
-    // rasK_last of a closed link can still show a triangle that was not sent.
+    // Hold vertex launch until the reads and the raster links have stopped, so
+    // that the reset meets the launchers alone
     set_vertex_ready(0);
     quiet_since = longint'(cycle);
     while (total_triangles_received() == 0 || longint'(cycle) - quiet_since < LAUNCH_QUIET) begin
@@ -865,9 +889,7 @@ module pitta_mpa_tb;
     u_command.load_at_reset(case_dir, counts[0]);
 
     // Pull the pin low for one edge, in a cycle that offers no meshlet's last
-    // vertex beat. The context that such a beat frees is released to the
-    // distributor after the distributor's own reset, which would then count
-    // one free context more than the partition has.
+    // vertex beat. The launch position of reset_pulse takes such a beat.
     @(negedge core_clk);
     while (last_vertex_offered()) begin
       @(negedge core_clk);
@@ -1042,6 +1064,116 @@ module pitta_mpa_tb;
     end
   endtask
 
+  // Core reset with raster credits one edge after it starts
+  localparam logic [1:0] CREDIT_IN_RESET = 2'd2;
+  localparam int RESET_WINDOW_EDGES = 6;
+
+  function automatic bit credits_home();
+    bit home = 1'b1;
+    for (int k = 0; k < LINKS; k++) begin
+      home &= credit_model[k] == CREDITS;
+    end
+    return home;
+  endfunction
+
+  function automatic bit vertex_streams_complete();
+    bit all = 1'b1;
+    for (int k = 0; k < LINKS; k++) begin
+      all &= vertices_complete[k];
+    end
+    return all;
+  endfunction
+
+  task automatic hold_credits(input bit on);
+    link[0].u_raster.hold_credits(on);
+    link[1].u_raster.hold_credits(on);
+    link[2].u_raster.hold_credits(on);
+    link[3].u_raster.hold_credits(on);
+  endtask
+
+  // Check the credit and ready inputs that edge P + offset samples. Called
+  // at the falling edge before it.
+  task automatic expect_window_inputs(input int offset);
+    logic [1:0] wanted;
+    wanted = (offset == 1) ? CREDIT_IN_RESET : 2'd0;
+    for (int k = 0; k < LINKS; k++) begin
+      if (ras_credit[k] != wanted || !vtx_ready[k]) begin
+        fail($sformatf("edge P + %0d samples ras%0d_credit %0d and vtx%0d_ready %0d, the run needs %0d and 1",
+                       offset, k, ras_credit[k], k, vtx_ready[k], wanted));
+      end
+    end
+  endtask
+
+  // Finish the replay, reset with credits at edge P + 1, then replay again
+  // with credits held back until every link stalls
+  task automatic reset_with_credit();
+    longint quiet_since;
+    int     allowed;
+
+    // Let the replay end and every credit come back
+    quiet_since = longint'(cycle);
+    while (!streams_complete() || !credits_home() || longint'(cycle) - quiet_since < LAUNCH_QUIET) begin
+      @(posedge core_clk);
+      if (!links_quiet() || reads_outstanding != 0) begin
+        quiet_since = longint'(cycle);
+      end
+    end
+    $display("cycle %0d: replay done, no read outstanding and %0d credits on every raster link", cycle, CREDITS);
+
+    // Reset at edges P and P + 1, with credits at P + 1 and vtxK_ready high up to R + 3
+    load_links(case_dir, counts, 1'b0, 1'b1);
+    u_command.load_at_reset(case_dir, counts[0]);
+    hold_credits(1'b1);
+    set_vertex_ready(100);
+    @(negedge core_clk);
+    link[0].u_raster.credit_in_reset(CREDIT_IN_RESET);
+    link[1].u_raster.credit_in_reset(CREDIT_IN_RESET);
+    link[2].u_raster.credit_in_reset(CREDIT_IN_RESET);
+    link[3].u_raster.credit_in_reset(CREDIT_IN_RESET);
+    core_rst_n <= 1'b0;
+    $display("cycle %0d: core_rst_n low for edges P and P + 1, with %0d credits on every link at P + 1", cycle,
+             CREDIT_IN_RESET);
+    for (int offset = 0; offset < RESET_WINDOW_EDGES; offset++) begin
+      if (offset == 2) begin
+        core_rst_n <= 1'b1;
+      end
+      expect_window_inputs(offset);
+      @(posedge core_clk);
+      $display("cycle %0d: edge P + %0d at %0.3f ns samples core_rst_n %0d, rasK_credit %0d %0d %0d %0d", cycle, offset,
+               $realtime, core_rst_n, ras_credit[0], ras_credit[1], ras_credit[2], ras_credit[3]);
+      @(negedge core_clk);
+    end
+    $display("cycle %0d: edge R + 3 passed, replaying the case with every credit held back", cycle);
+
+    // Count the triangles that each link sends before it stalls
+    allowed = CREDITS - credit_threshold + 2;
+    for (int k = 0; k < LINKS; k++) begin
+      if (triangles_expected[k] <= allowed) begin
+        fail($sformatf("raster %0d: the case has %0d triangles, too few to stall the link", k, triangles_expected[k]));
+      end
+    end
+    quiet_since = longint'(cycle);
+    while (!vertex_streams_complete() || reads_outstanding != 0 || longint'(cycle) - quiet_since < LAUNCH_QUIET) begin
+      @(posedge core_clk);
+      for (int k = 0; k < LINKS; k++) begin
+        if (ras_valid[k] != 2'b00) begin
+          quiet_since = longint'(cycle);
+        end
+      end
+    end
+    $display("cycle %0d: raster links stalled after %0d %0d %0d %0d triangles", cycle, triangles_received[0],
+             triangles_received[1], triangles_received[2], triangles_received[3]);
+    for (int k = 0; k < LINKS; k++) begin
+      if (triangles_received[k] != allowed) begin
+        fail($sformatf("raster %0d: %0d triangles sent with every credit held back, expected %0d from %0d credits after the reset",
+                       k, triangles_received[k], allowed, CREDITS));
+        return;
+      end
+    end
+    $display("cycle %0d: every link held %0d credits after the reset, returning them", cycle, CREDITS);
+    hold_credits(1'b0);
+  endtask
+
   // Wait until the block is idle and every record has arrived
   task automatic finish_run();
     int bursts_at_idle;
@@ -1086,8 +1218,12 @@ module pitta_mpa_tb;
     end
   endtask
 
-  // Summarise the run and print the workload figure
+  // Summarise the run and print the throughput figures
   task automatic report();
+    longint cycles;
+    int     beats;
+    real    per_meshlet;
+
     $display("received %0d triangles and %0d vertices, %0d bursts and %0d beats read, %0d pass-through beats checked",
              total_triangles_received(), total_vertices_received(), bursts_taken, beats_sent, passthrough_checked);
     if (passthrough_checked == 0) begin
@@ -1101,17 +1237,180 @@ module pitta_mpa_tb;
                measure_end - measure_start);
       $display("FIGURE cycles_per_meshlet %0.2f", real'(measure_end - measure_start) / real'(meshlets_measured));
     end
+    if (test_name == "read_rate") begin
+      if (!replay_seen || !probe_applied || counts[10] == 0) begin
+        fail("no REPLAY word and no idle block to measure the read rate between");
+      end
+      cycles = idle_cycle - replay_cycle;
+      beats = idle_beats - replay_beats;
+      per_meshlet = real'(cycles) / real'(counts[10]);
+      $display("read rate: %0d meshlets and %0d beats in %0d cycles from the REPLAY word to idle", counts[10], beats,
+               cycles);
+      $display("FIGURE read_cycles_per_meshlet %0.2f", per_meshlet);
+      $display("FIGURE read_beats_per_cycle %0.3f", real'(beats) / real'(cycles));
+      if (beats != beats_expected[0]) begin
+        fail($sformatf("%0d beats read, the case needs %0d", beats, beats_expected[0]));
+      end
+      if (per_meshlet > READ_RATE_LIMIT) begin
+        fail($sformatf("%0.2f cycles a meshlet on the read side, above the limit of %0.1f", per_meshlet,
+                       READ_RATE_LIMIT));
+      end
+    end
+  endtask
+
+  // Set the latencies and back-pressure of a test, and how many cycles a
+  // list entry may take
+  task automatic choose_profile(input string name, output longint slowdown);
+    int latency_low;
+    int latency_high;
+    int arready_pct;
+    int rvalid_pct;
+    int vtx_ready_pct;
+    int credit_latency;
+    bit starve;
+
+    latency_low = 20;
+    latency_high = 200;
+    arready_pct = 85;
+    rvalid_pct = 85;
+    vtx_ready_pct = 85;
+    starve = 1'b0;
+    slowdown = 2;
+    case (name)
+      "workload", "config_between": begin
+        latency_low = 128;
+        latency_high = 128;
+        arready_pct = 100;
+        rvalid_pct = 100;
+        vtx_ready_pct = 100;
+        slowdown = 1;
+      end
+      "latency_64": begin
+        latency_low = 64;
+        latency_high = 64;
+        arready_pct = 100;
+        rvalid_pct = 100;
+        vtx_ready_pct = 100;
+        slowdown = 1;
+      end
+      "read_rate": begin
+        latency_low = 4;
+        latency_high = 4;
+        arready_pct = 100;
+        rvalid_pct = 100;
+        vtx_ready_pct = 100;
+        slowdown = 1;
+      end
+      "random_culls": begin
+        arready_pct = 75;
+        rvalid_pct = 75;
+        vtx_ready_pct = 70;
+      end
+      "credit_starve": begin
+        arready_pct = 100;
+        rvalid_pct = 100;
+        vtx_ready_pct = 100;
+        starve = 1'b1;
+        slowdown = 5;
+      end
+      "backpressure": begin
+        arready_pct = 30;
+        rvalid_pct = 35;
+        vtx_ready_pct = 20;
+        slowdown = 6;
+      end
+      "reset_core", "reset_pulse", "reset_credit": begin
+        arready_pct = 100;
+        rvalid_pct = 100;
+        vtx_ready_pct = 100;
+      end
+      default: ;
+    endcase
+    void'($value$plusargs("latency_min=%d", latency_low));
+    void'($value$plusargs("latency_max=%d", latency_high));
+    if (!$value$plusargs("credit_latency=%d", credit_latency)) begin
+      credit_latency = respin ? 6 : 5;
+    end
+    set_profile(latency_low, latency_high, arready_pct, rvalid_pct, vtx_ready_pct, credit_latency, starve);
+  endtask
+
+  // Tests that may follow another in one run, each from a core reset
+  string step_tests [$];
+  string step_cases [$];
+  int    step_seeds [$];
+
+  function automatic bit profile_only(input string name);
+    return name == "random_culls" || name == "short_empty" || name == "config_between" || name == "credit_starve" ||
+           name == "backpressure" || name == "malformed" || name == "boundary_4k" || name == "latency_64";
+  endfunction
+
+  // Read +then=TEST:CASE[:SEED],... into the step lists
+  task automatic read_steps();
+    string text;
+    string fields [$];
+    string field;
+
+    if (!$value$plusargs("then=%s", text)) begin
+      return;
+    end
+    if (!profile_only(test_name)) begin
+      fail($sformatf("test %s runs a sequence of its own and cannot take +then", test_name));
+    end
+    text = {text, ","};
+    field = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == ":" || text[i] == ",") begin
+        fields.push_back(field);
+        field = "";
+      end else begin
+        field = {field, text.substr(i, i)};
+      end
+      if (text[i] == ",") begin
+        if (fields.size() < 2 || fields.size() > 3 || !profile_only(fields[0]) || fields[1] == "") begin
+          fail($sformatf("cannot read step %0d of +then, which must be TEST:CASE or TEST:CASE:SEED with a test that has only a profile",
+                         step_tests.size() + 1));
+        end
+        step_tests.push_back(fields[0]);
+        step_cases.push_back(fields[1]);
+        step_seeds.push_back((fields.size() == 3) ? fields[2].atoi() : 1);
+        fields.delete();
+      end
+    end
+    $display("then %0d more tests, each after a core reset", step_tests.size());
+  endtask
+
+  // Load the next test's case and start it from a core reset
+  task automatic start_step(input int number);
+    longint slowdown;
+
+    test_name = step_tests[number];
+    case_dir = {case_root, "/", step_cases[number]};
+    seed = step_seeds[number];
+    void'($urandom(seed));
+    $display("cycle %0d: step %0d of %0d, test=%s case=%s seed=%0d", cycle, number + 2, step_tests.size() + 1,
+             test_name, case_dir, seed);
+
+    // Replace the case while the block is idle
+    read_counts(case_dir, counts);
+    u_axi.clear();
+    u_axi.load(case_dir, counts[9], counts[0]);
+    count_records(case_dir, counts, 0);
+    load_links(case_dir, counts, 1'b0, 1'b1);
+    u_command.load_at_reset(case_dir, counts[0]);
+    choose_profile(test_name, slowdown);
+    cycle_budget = longint'(cycle) + 20000 + 24 * slowdown * longint'(counts[11]);
+
+    // Reset the core domain for 8 cycles, as at the start
+    @(negedge core_clk);
+    core_rst_n <= 1'b0;
+    repeat (8) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n <= 1'b1;
+    $display("cycle %0d: core reset released, starting %0d command words", cycle, counts[0]);
   endtask
 
   // Run
   initial begin
-    int     latency_low;
-    int     latency_high;
-    int     arready_pct;
-    int     rvalid_pct;
-    int     vtx_ready_pct;
-    int     credit_latency;
-    bit     starve;
     longint slowdown;
     longint entries;
 
@@ -1142,6 +1441,7 @@ module pitta_mpa_tb;
     void'($urandom(seed));
     $display("BENCH test=%s case=%s seed=%0d revision %s core period %0.4f ns", test_name, case_dir, seed, revision,
              core_period_ns);
+    read_steps();
 
     // Load the case
     read_counts(case_dir, counts);
@@ -1172,61 +1472,7 @@ module pitta_mpa_tb;
     end
 
     // Choose the latencies and back-pressure
-    latency_low = 20;
-    latency_high = 200;
-    arready_pct = 85;
-    rvalid_pct = 85;
-    vtx_ready_pct = 85;
-    starve = 1'b0;
-    slowdown = 2;
-    case (test_name)
-      "workload", "config_between": begin
-        latency_low = 128;
-        latency_high = 128;
-        arready_pct = 100;
-        rvalid_pct = 100;
-        vtx_ready_pct = 100;
-        slowdown = 1;
-      end
-      "latency_64": begin
-        latency_low = 64;
-        latency_high = 64;
-        arready_pct = 100;
-        rvalid_pct = 100;
-        vtx_ready_pct = 100;
-        slowdown = 1;
-      end
-      "random_culls": begin
-        arready_pct = 75;
-        rvalid_pct = 75;
-        vtx_ready_pct = 70;
-      end
-      "credit_starve": begin
-        arready_pct = 100;
-        rvalid_pct = 100;
-        vtx_ready_pct = 100;
-        starve = 1'b1;
-        slowdown = 5;
-      end
-      "backpressure": begin
-        arready_pct = 30;
-        rvalid_pct = 35;
-        vtx_ready_pct = 20;
-        slowdown = 6;
-      end
-      "reset_core", "reset_pulse": begin
-        arready_pct = 100;
-        rvalid_pct = 100;
-        vtx_ready_pct = 100;
-      end
-      default: ;
-    endcase
-    void'($value$plusargs("latency_min=%d", latency_low));
-    void'($value$plusargs("latency_max=%d", latency_high));
-    if (!$value$plusargs("credit_latency=%d", credit_latency)) begin
-      credit_latency = respin ? 6 : 5;
-    end
-    set_profile(latency_low, latency_high, arready_pct, rvalid_pct, vtx_ready_pct, credit_latency, starve);
+    choose_profile(test_name, slowdown);
 
     // Allow 24 cycles a list entry at full rate, more under back-pressure
     entries = longint'(counts[11]);
@@ -1235,6 +1481,9 @@ module pitta_mpa_tb;
     end
     if (test_name == "reset_pulse") begin
       entries *= (pulse_position == "all") ? 4 : 2;
+    end
+    if (test_name == "reset_credit") begin
+      entries *= 2;
     end
     cycle_budget = 20000 + 24 * slowdown * entries;
 
@@ -1252,14 +1501,20 @@ module pitta_mpa_tb;
       end
       "reset_fab":  fabric_reset_in_traffic();
       "reset_pulse": core_pulses_in_traffic();
+      "reset_credit": reset_with_credit();
       default: ;
     endcase
 
     finish_run();
+    report();
 
-    if (!any_failed()) begin
+    // Run the following tests
+    for (int number = 0; number < step_tests.size(); number++) begin
+      start_step(number);
+      finish_run();
       report();
     end
+
     if (!any_failed()) begin
       $display("BENCH PASS");
     end

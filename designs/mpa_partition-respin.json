@@ -50,17 +50,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
-      "+test=random_culls +case=random_culls +seed=1 +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
-      "+test=short_empty +case=short_empty +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
-      "+test=config_between +case=config_between +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
+      "+test=random_culls +case=random_culls +seed=1 +then=backpressure:random_culls:3,credit_starve:random_culls:5 +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
+      "+test=short_empty +case=short_empty +then=malformed:malformed,boundary_4k:boundary_4k +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
+      "+test=config_between +case=config_between +then=latency_64:empty_after_full +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
       "+test=credit_starve +case=credit_starve +seed=2 +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
-      "+test=backpressure +case=random_culls +seed=3 +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
       "+test=reset_core +case=reset_before +case2=reset_after +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
       "+test=reset_fab +case=sole_references +seed=4 +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
-      "+test=malformed +case=malformed +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
-      "+test=boundary_4k +case=boundary_4k +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
-      "+test=latency_64 +case=empty_after_full +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
-      "+test=credit_starve +case=random_culls +seed=5 +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6"
+      "+test=reset_pulse +case=reset_before +pulse=launch +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
+      "+test=reset_pulse +case=reset_before +pulse=raster +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
+      "+test=reset_pulse +case=reset_before +pulse=read +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
+      "+test=reset_credit +case=reset_credit +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
+      "+test=read_rate +case=culled_reads +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,17 +50,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=random_culls +case=random_culls +seed=1",
-      "+test=short_empty +case=short_empty",
-      "+test=config_between +case=config_between",
+      "+test=random_culls +case=random_culls +seed=1 +then=backpressure:random_culls:3,credit_starve:random_culls:5",
+      "+test=short_empty +case=short_empty +then=malformed:malformed,boundary_4k:boundary_4k",
+      "+test=config_between +case=config_between +then=latency_64:empty_after_full",
       "+test=credit_starve +case=credit_starve +seed=2",
-      "+test=backpressure +case=random_culls +seed=3",
       "+test=reset_core +case=reset_before +case2=reset_after",
       "+test=reset_fab +case=sole_references +seed=4",
-      "+test=malformed +case=malformed",
-      "+test=boundary_4k +case=boundary_4k",
-      "+test=latency_64 +case=empty_after_full",
-      "+test=credit_starve +case=random_culls +seed=5"
+      "+test=reset_pulse +case=reset_before +pulse=launch",
+      "+test=reset_pulse +case=reset_before +pulse=raster",
+      "+test=reset_pulse +case=reset_before +pulse=read",
+      "+test=reset_credit +case=reset_credit",
+      "+test=read_rate +case=culled_reads"
     ]
   },
   "spec": "doc/specification.rst",

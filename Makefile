@@ -59,15 +59,15 @@ each_corner = pids=""; for corner in slow fast typical; do \
 #
 # A round that stops on a pin without an access point lists the pin in
 # OUTPUT.access_pins, and the next attempt moves that pin's cell. The round
-# is started again only while each attempt lists a new pin, three attempts
+# is started again only while each attempt lists a new pin, five attempts
 # at most, each with a log of its own.
 eco_round = rm -f $(2)/$(4).access_pins; \
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5; do \
 		if $(call openroad_stage,$(1),$(2),$(3),$(4)_attempt$$attempt) ECO_OUTPUT=$(4) ECO_ACCESS_SITES=8 $(5); then \
 			break; \
 		fi; \
 		listed=$$(cat $(2)/$(4).access_pins 2>/dev/null | wc -l); \
-		if [ "$$listed" -lt "$$attempt" ] || [ "$$attempt" -eq 3 ]; then \
+		if [ "$$listed" -lt "$$attempt" ] || [ "$$attempt" -eq 5 ]; then \
 			exit 1; \
 		fi; \
 		echo "$(4): attempt $$attempt stopped on a pin without an access point, starting again"; \

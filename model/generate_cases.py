@@ -534,6 +534,45 @@ def culled_reads(case):
     case.replay(address, len(entries))
 
 
+def full_references(case):
+    rng = case.random
+    draw_id = rng.getrandbits(32)
+
+    # Keep a triangle on every vertex, so that each four vertices the launcher
+    # reads are all referenced. A group of four meshlets shares its counts to
+    # keep the launchers in step, and the first two groups hold 64 vertices,
+    # so that a reset on the first meshlet's last beat meets every launcher
+    # inside its second meshlet.
+    entries = []
+    for group in range(10):
+        vertex_count = model.MAX_VERTICES if group < 2 else rng.randint(5, model.MAX_VERTICES)
+        cover_count = -(-vertex_count // 3)
+        triangle_count = rng.randint(cover_count, model.MAX_TRIANGLES)
+        for partition in range(model.PARTITIONS):
+            order = list(range(vertex_count))
+            rng.shuffle(order)
+            order += rng.sample(range(vertex_count), 3 * cover_count - vertex_count)
+            cover = [tuple(order[n:n + 3]) for n in range(0, len(order), 3)]
+            extra = random_triangles(rng, triangle_count - cover_count, vertex_count)
+            positions = rng.sample(range(triangle_count), cover_count)
+
+            # Place the covering triangles at random positions and cull half of the rest
+            triangles = [None] * triangle_count
+            mask = 0
+            for position, triangle in zip(positions, cover):
+                triangles[position] = triangle
+                mask |= 1 << position
+            for position in range(triangle_count):
+                if triangles[position] is None:
+                    triangles[position] = extra.pop()
+                    if rng.random() < 0.5:
+                        mask |= 1 << position
+            meshlet_id = 0x00D00000 + model.PARTITIONS * group + partition
+            entries.append(simple_meshlet(case, triangles, vertex_count, mask, meshlet_id, draw_id=draw_id))
+    address = case.visible_list(entries)
+    case.replay(address, len(entries))
+
+
 CASES = (
     ("workload", workload, 11, 0, WINDOW_BYTES),
     ("random_culls", random_culls, 12, 0, WINDOW_BYTES),
@@ -548,6 +587,7 @@ CASES = (
     ("reset_after", reset_after, 18, WINDOW_BYTES // 2, WINDOW_BYTES),
     ("reset_credit", reset_credit, 22, 0, WINDOW_BYTES),
     ("culled_reads", culled_reads, 23, 0, WINDOW_BYTES),
+    ("full_references", full_references, 24, 0, WINDOW_BYTES),
 )
 
 

@@ -312,9 +312,10 @@ reset-pulse:
 	@failed=""; \
 	for position in $(RESET_PULSE_POSITIONS); do \
 	  log=$(RESET_PULSE_BUILD)/$$position.log; \
-	  echo "reset-pulse: +test=reset_pulse +case=reset_before +pulse=$$position, log in $$log"; \
+	  case $$position in launch) case_name=full_references ;; *) case_name=reset_before ;; esac; \
+	  echo "reset-pulse: +test=reset_pulse +case=$$case_name +pulse=$$position, log in $$log"; \
 	  status=0; \
-	  $(RESET_PULSE_BUILD)/obj_dir/pitta_mpa_tb +test=reset_pulse +case=reset_before +pulse=$$position \
+	  $(RESET_PULSE_BUILD)/obj_dir/pitta_mpa_tb +test=reset_pulse +case=$$case_name +pulse=$$position \
 	    +period_ns=0.9433 > $$log 2>&1 || status=$$?; \
 	  grep -E 'one-cycle core reset|core reset released|first command word after|BENCH (PASS|FAIL)|%Error' $$log \
 	    | awk '!seen[$$0]++' || true; \

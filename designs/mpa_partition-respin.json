@@ -56,7 +56,7 @@
       "+test=credit_starve +case=credit_starve +seed=2 +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
       "+test=reset_core +case=reset_before +case2=reset_after +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
       "+test=reset_fab +case=sole_references +seed=4 +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
-      "+test=reset_pulse +case=reset_before +pulse=launch +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
+      "+test=reset_pulse +case=full_references +pulse=launch +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
       "+test=reset_pulse +case=reset_before +pulse=raster +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
       "+test=reset_pulse +case=reset_before +pulse=read +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
       "+test=reset_credit +case=reset_credit +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",

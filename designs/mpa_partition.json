@@ -56,7 +56,7 @@
       "+test=credit_starve +case=credit_starve +seed=2",
       "+test=reset_core +case=reset_before +case2=reset_after",
       "+test=reset_fab +case=sole_references +seed=4",
-      "+test=reset_pulse +case=reset_before +pulse=launch",
+      "+test=reset_pulse +case=full_references +pulse=launch",
       "+test=reset_pulse +case=reset_before +pulse=raster",
       "+test=reset_pulse +case=reset_before +pulse=read",
       "+test=reset_credit +case=reset_credit",

@@ -370,11 +370,11 @@ Scan
      - Shift enable. Hold it at 0 in functional operation.
    * - ``scan_in``
      - in
-     - 64
-     - Chain inputs: bits 15:0 for the top's own chains, then 12 for each partition from west to east.
+     - 68
+     - Chain inputs: bits 19:0 for the top's own chains, then 12 for each partition from west to east.
    * - ``scan_out``
      - out
-     - 64
+     - 68
      - Chain outputs, numbered as ``scan_in``.
 
 Scan flops are added after synthesis. In the RTL ``scan_out`` is 0.

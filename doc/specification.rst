@@ -263,10 +263,10 @@ Scan uses the ASAP7 SDFH flop, which replaces each flop after synthesis. Chains 
      - 12
      - 6,000 flops
    * - Top
-     - 16
-     - 8,000 flops
+     - 20
+     - 10,000 flops
 
-The 64 bits of ``scan_in`` and ``scan_out`` carry the top's 16 chains and then 12 for each partition. A partition's ``fab_clk`` flops, almost all of them the 288 of the pass-through register, need a chain of their own, which leaves 11 chains, or 5,500 flops, for ``core_clk``. The flop counts come from the first synthesis.
+The 68 bits of ``scan_in`` and ``scan_out`` carry the top's 20 chains and then 12 for each partition. A partition's ``fab_clk`` flops, almost all of them the 288 of the pass-through register, need a chain of their own, which leaves 11 chains, or 5,500 flops, for ``core_clk``. The partition's flop counts come from the first synthesis. The top holds about 9,200 scan flops, spares included, since each fill buffer keeps a header of 320 bits beside its two beats, which 16 chains could not take.
 
 Clock gates are ASAP7 ICG cells behind the ``mpa_clock_gate`` wrapper, with their test enable on ``scan_en`` so that every gated flop shifts.
 

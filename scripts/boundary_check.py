@@ -129,15 +129,17 @@ def partition_pin(module, index, pin):
     return bits
 
 
-def check_inputs(module, drivers, index, pins, allowed):
-    # Every bit must come straight from a register of the allowed scope
+def check_inputs(module, drivers, index, pins, allowed, tied_allowed=False):
+    # Every bit must come straight from a register of the allowed scope, or be
+    # tied where the partition reads nothing of it
     problems = []
     count = 0
     for pin in pins:
         for bit in partition_pin(module, index, pin):
             count += 1
             if not isinstance(bit, int):
-                problems.append(f"{pin} tied to {bit}")
+                if not tied_allowed:
+                    problems.append(f"{pin} tied to {bit}")
                 continue
             driver = drivers.get(bit)
             if driver is None:
@@ -182,7 +184,7 @@ def check(tree, work):
         counter_scope = f"u_distributor.free_contexts[{index}]"
         checks = [
             ("fill inputs", check_inputs(module, drivers, index, FILL_INPUTS, fill_scope)),
-            ("cfg_word", check_inputs(module, drivers, index, ["cfg_word"], f"g_config[{index}].u_config_copy.")),
+            ("cfg_word", check_inputs(module, drivers, index, ["cfg_word"], f"g_config[{index}].u_config_copy.", True)),
             ("fill_ready", check_outputs(module, drivers, sinks, index, "fill_ready", fill_scope)),
             ("fill_release", check_outputs(module, drivers, sinks, index, "fill_release", counter_scope)),
         ]

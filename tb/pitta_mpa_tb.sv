@@ -61,8 +61,8 @@ module pitta_mpa_tb;
   logic [287:0] fab_in;
   logic [287:0] fab_out;
   logic         scan_en = 1'b0;
-  logic [63:0]  scan_in = '0;
-  logic [63:0]  scan_out;
+  logic [67:0]  scan_in = '0;
+  logic [67:0]  scan_out;
 
   // Model status
   logic [6:0]  attributes;

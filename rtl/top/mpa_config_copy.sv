@@ -1,15 +1,15 @@
 // Configuration copy
 
-// One partition's copy of the configuration register, placed beside its
-// pins. The attribute keeps each copy apart through synthesis, which would
-// otherwise merge the copies into one register.
+// One partition's copy of the configuration bits that it reads, placed
+// beside its pins. The attribute keeps each copy apart through synthesis,
+// which would otherwise merge the copies into one register.
 (* keep_hierarchy *)
-module mpa_config_copy
-  import mpa_pkg::*;
-(
-  input  logic                clk,
-  input  logic [CFG_BITS-1:0] config_d,
-  output logic [CFG_BITS-1:0] config_q
+module mpa_config_copy #(
+  parameter int BITS = 2
+) (
+  input  logic            clk,
+  input  logic [BITS-1:0] config_d,
+  output logic [BITS-1:0] config_q
 );
 
   always_ff @(posedge clk) begin

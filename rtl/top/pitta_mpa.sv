@@ -103,6 +103,8 @@ module pitta_mpa
   output logic [SCAN_CHAINS-1:0]    scan_out
 );
 
+  localparam int CONFIG_READ_BITS = 2;
+
   // Resets
   logic core_reset_n;
   logic core_port_open;
@@ -403,15 +405,21 @@ module pitta_mpa
     .idle              (distributor_idle)
   );
 
-  // Copy the configuration word beside each partition. A CONFIG is written
-  // only while the block is idle, and the first fill word of the next replay
+  // Copy the configuration word beside each partition. A partition reads
+  // bits 1:0 (flip winding and the spare bit), so only those are copied, and
+  // the reserved bits above them are tied low. A CONFIG is written only
+  // while the block is idle, and the first fill word of the next replay
   // comes many cycles after the copies have taken it.
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_config
-    mpa_config_copy u_config_copy (
+    mpa_config_copy #(
+      .BITS (CONFIG_READ_BITS)
+    ) u_config_copy (
       .clk      (core_clk),
-      .config_d (partition_config),
-      .config_q (cfg_word[p])
+      .config_d (partition_config[CONFIG_READ_BITS-1:0]),
+      .config_q (cfg_word[p][CONFIG_READ_BITS-1:0])
     );
+
+    assign cfg_word[p][CFG_BITS-1:CONFIG_READ_BITS] = '0;
   end
 
   // Ignore the link inputs while the core domain is in reset. A partition

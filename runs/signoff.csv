@@ -1,17 +1,19 @@
 name,figure,value
-mpa_partition,bench_cycles_per_meshlet,16.05
-mpa_partition,cell_area_um2,4252.67
+mpa_partition,bench_cycles_per_meshlet,16
+mpa_partition,bench_read_beats_per_cycle,0.992
+mpa_partition,bench_read_cycles_per_meshlet,13.11
+mpa_partition,cell_area_um2,4262.7
 mpa_partition,core_area_um2,13145.3
 mpa_partition,die_area_um2,14192.8
 mpa_partition,excepted_endpoints,0
 mpa_partition,exceptions,2
-mpa_partition,hold_slack_ns,0.002868
+mpa_partition,hold_slack_ns,0.002684
 mpa_partition,period_ns,0.9433
-mpa_partition,power_mw,30.9099
-mpa_partition,setup_slack_ns,0.010256
+mpa_partition,power_mw,30.8572
+mpa_partition,setup_slack_ns,0.008434
 mpa_partition,synth_cells,24333
 mpa_partition,timed_endpoints,23330
-mpa_partition,wire_length_um,337540
+mpa_partition,wire_length_um,338722
 mpa_partition-respin,bench_cycles_per_meshlet,16.05
 mpa_partition-respin,cell_area_um2,4252.67
 mpa_partition-respin,core_area_um2,13145.3

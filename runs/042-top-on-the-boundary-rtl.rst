@@ -32,3 +32,20 @@ Placement and clock tree
     slack cts fast: setup 189.8 ps (TNS 0.0), hold 0.3 ps (TNS 0.0)
 
 The placement's one failing endpoint is the walker's descriptor read into the low descriptor RAM's ``ce_in``, which the clock tree stage's repair closed. At the clock tree stage run 038 read -24.2 ps and run 039 -7.7 ps (after the clock gate split and delay cells), all on the paths from ``fill_ready`` to the entry clock gates, which this RTL no longer has.
+
+Global route
+------------
+
+::
+
+    slack rebalanced slow: setup -211.3 ps (TNS -20844.8), hold -18.0 ps (TNS -89.4)
+    global route round 1: 40 electrical violations, setup 10.2 ps, hold 5.8 ps
+    global route round 3: 21 electrical violations, setup 10.2 ps, hold 2.5 ps
+    slack global_route slow: setup 10.2 ps (TNS 0.0), hold 12.0 ps (TNS 0.0)
+    slack global_route fast: setup 132.0 ps (TNS 0.0), hold 6.0 ps (TNS 0.0)
+    timing global_route fab_clk: worst slack 84.0 ps, TNS 0.0 ps, 0 failing endpoints
+    cells: 53651, 7369.1 um2
+
+No overflow (11.0% of the routing resources used, M2 the fullest at 20.7%), 2,303 s on 7 threads. Before the first repair round, with the partition pins balanced on the views' mean latency, setup read -211.3 ps on the fill buffers' output stage; the repair closed it (222 cells resized, 14 buffers) and the worst path is now the fill buffer's own count register through the word select into ``fill_data`` (+10.2 ps), inside one partition's fence. The 21 electrical violations left are for the routed rounds, which repair on extracted parasitics.
+
+``doc/images/top_placed.png`` is this run's global route database with run 041's partition in its four places (``scripts/placement_picture.py``).

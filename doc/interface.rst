@@ -249,10 +249,12 @@ Bursts come from three kinds of source: the next list burst, the first burst of 
      - The new meshlet's first burst goes first.
    * - Later bursts of meshlets in progress on two or more partitions
      - Round robin. The first ready partition after the one served last by such a burst goes first.
-   * - A returned beat, or a header read, for a partition whose two-beat buffer in the distributor is full
-     - It waits, and every beat behind it waits too, list beats and beats for other partitions included, because data returns in order. A beat enters the buffer in the cycle in which the buffer's oldest beat moves its second fill word into the fill register. A header needs a free place at the start of the cycle in which it is read and enters in the next cycle. ``axi_rready`` is low in every cycle in which the read master holds two beats that it has not passed on, and high otherwise while the port is open.
+   * - A returned beat for a partition whose two-beat buffer in the distributor is full
+     - It waits, and every beat behind it waits too, list beats and beats for other partitions included, because data returns in order. A beat enters the buffer only in a cycle that starts with at most one beat in it, so a beat that arrives as the oldest one leaves waits one cycle. ``axi_rready`` is low in every cycle in which the read master holds two beats that it has not passed on, and high otherwise while the port is open.
+   * - A header to read for a partition whose header register is full
+     - Headers are read in the order of their meshlets' first bursts, one at most every second cycle. The oldest waits until its partition's header register is free, which it is from the cycle after the register's descriptor word moves into the fill register, and headers behind it wait too. Beats are not held up by a waiting header until the meshlet's first beat reaches the front of its buffer.
    * - A list beat written into the ring, a header read from it and the walker's descriptor read
-     - The list beat and the header read come from the one return path and never fall in one cycle. The descriptor read waits in every cycle in which the return path writes a list beat or has a header to read.
+     - The list beat and the header read come from the one return path and never fall in one cycle. A header read waits in every cycle with a list beat, and the descriptor read waits in every cycle in which the return path writes a list beat or reads a header.
    * - A list read and a ring entry still in use
      - A list read is issued only when the ring has a free entry for each of its beats. Entries are freed in ring order, each only after its header has been read for its partition or the walker has skipped it.
    * - A descriptor read and the write of its entry

@@ -46,6 +46,6 @@ Global route
     timing global_route fab_clk: worst slack 84.0 ps, TNS 0.0 ps, 0 failing endpoints
     cells: 53651, 7369.1 um2
 
-No overflow (11.0% of the routing resources used, M2 the fullest at 20.7%), 2,303 s on 7 threads. Before the first repair round, with the partition pins balanced on the views' mean latency, setup read -211.3 ps on the fill buffers' output stage; the repair closed it (222 cells resized, 14 buffers) and the worst path is now the fill buffer's own count register through the word select into ``fill_data`` (+10.2 ps), inside one partition's fence. The 21 electrical violations left are for the routed rounds, which repair on extracted parasitics.
+No overflow (11.0% of the routing resources used, M2 the fullest at 20.7%), 2,303 s on 7 threads. Before the first repair round, with the partition pins balanced on the views' mean latency, setup read -211.3 ps on the fill buffers' output stage; the repair closed it (222 cells resized, 14 buffers) and the worst path is now the fill buffer's own count register through the word select into ``fill_data`` (+10.2 ps), which ends in partition 3's fill register. The 21 electrical violations left are for the routed rounds, which repair on extracted parasitics.
 
 ``doc/images/top_placed.png`` is this run's global route database with run 041's partition in its four places (``scripts/placement_picture.py``).

@@ -63,3 +63,27 @@ The third attempt, with both cells moved (the second 8 sites right, both kept by
     cells: 29370, 4304.5 um2
 
 Run 031's final read +10.3 ps setup (slow) and +2.9 ps hold (fast) at sign-off. ``make abstract-partition NUM_CORES=4`` then wrote the views, each corner in a session of its own (333 s), with a mean register clock latency of 168.9 ps (``core_clk``) and 48.2 ps (``fab_clk``) at the fast corner.
+
+Sign-off
+--------
+
+``make signoff-partition`` (``signoff run signoff/mpa_partition.toml -j 4 --record``) on the final database, at commit ``12eb381`` and again at ``0ca8cd8``::
+
+    setup/func/SS | 0.008434 ns (at least 0), vtx_ready to u_vertex_port.vtx_meshlet_id[2]$_DFFE_PP_/D
+    hold/func/FF | 0.002684 ns (at least 0), u_fill.write_data[91]$_DFFE_PP_/QN to g_index_buffer[1].u_buffer.u_ram/wd_in[91]
+    drop/VDD | 0.188 % (at most 1)
+    all | 100 % (at least 85), 30 of 30 caught (3 others proved equivalent)
+    control | 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+    SIGNOFF PASS mpa_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Commit ``0ca8cd8`` changed the package (``TOP_SCAN_CHAINS``), which is in the partition's synthesis key. Synthesis ran again and wrote the same netlist, so no later stage ran and the second sign-off run judged the same database. ``make scan-shift-partition`` passes through all 12 chains (5,177 flops, the longest 445) and fails, as it must, on the copy with two scan inputs swapped. ``scripts/check_floorplan.py`` on the final database fails one item, utilization 54.6% (4,305 of 7,886 um2) against 50 +- 2%, as run 031 did (``signoff/pending``).
+
+Respin on this base: ``make respin-partition NUM_CORES=4`` and ``make signoff-respin-partition``::
+
+    slack respin slow: setup 12.1 ps (TNS 0.0), hold 17.7 ps (TNS 0.0)
+    slack respin fast: setup 122.3 ps (TNS 0.0), hold 2.7 ps (TNS 0.0)
+    electrical respin: 0 slew, capacitance or fanout violations
+    layer_xor.py: PASS, every layer through M1 is identical
+    SIGNOFF PASS mpa_partition-respin: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make respin-rtl`` passes all 12 runs on the respin RTL (workload 16.00 cycles a meshlet at a credit latency of 6).

@@ -14,19 +14,21 @@ mpa_partition,setup_slack_ns,0.008434
 mpa_partition,synth_cells,24333
 mpa_partition,timed_endpoints,23330
 mpa_partition,wire_length_um,338722
-mpa_partition-respin,bench_cycles_per_meshlet,16.05
-mpa_partition-respin,cell_area_um2,4252.67
+mpa_partition-respin,bench_cycles_per_meshlet,16
+mpa_partition-respin,bench_read_beats_per_cycle,0.992
+mpa_partition-respin,bench_read_cycles_per_meshlet,13.11
+mpa_partition-respin,cell_area_um2,4262.7
 mpa_partition-respin,core_area_um2,13145.3
 mpa_partition-respin,die_area_um2,14192.8
 mpa_partition-respin,excepted_endpoints,0
 mpa_partition-respin,exceptions,2
-mpa_partition-respin,hold_slack_ns,0.002868
+mpa_partition-respin,hold_slack_ns,0.002683
 mpa_partition-respin,period_ns,0.9433
-mpa_partition-respin,power_mw,30.9104
-mpa_partition-respin,setup_slack_ns,0.010248
+mpa_partition-respin,power_mw,30.8592
+mpa_partition-respin,setup_slack_ns,0.008832
 mpa_partition-respin,synth_cells,24584
 mpa_partition-respin,timed_endpoints,23332
-mpa_partition-respin,wire_length_um,337682
+mpa_partition-respin,wire_length_um,338879
 pitta_mpa,bench_cycles_per_meshlet,16.05
 pitta_mpa,cell_area_um2,6195.03
 pitta_mpa,core_area_um2,121935

@@ -49,3 +49,8 @@ Global route
 No overflow (11.0% of the routing resources used, M2 the fullest at 20.7%), 2,303 s on 7 threads. Before the first repair round, with the partition pins balanced on the views' mean latency, setup read -211.3 ps on the fill buffers' output stage; the repair closed it (222 cells resized, 14 buffers) and the worst path is now the fill buffer's own count register through the word select into ``fill_data`` (+10.2 ps), which ends in partition 3's fill register. The 21 electrical violations left are for the routed rounds, which repair on extracted parasitics.
 
 ``doc/images/top_placed.png`` is this run's global route database with run 041's partition in its four places (``scripts/placement_picture.py``).
+
+Detailed route
+--------------
+
+``make route-top NUM_CORES=11``: 16,099 violations after the first iteration, 3,407 after the second, 26 after the fifth, one from the tenth to the sixteenth, and 0 after the seventeenth (33 min 43 s of routing, 2,194 s for the stage), with no antenna violation. Run 039's detailed route had ended clean after 9 iterations. The routed repair rounds and the final stage (``make final-top NUM_CORES=14``) were started from this database.

@@ -382,12 +382,12 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 4,304.5
    * - `042 <042-top-on-the-boundary-rtl.rst>`_
      - top
-     - global route; first placement stopped on chain length (583 > 500)
+     - detailed route; first placement stopped on chain length (583 > 500)
      - +10.2 / +84.0 (global route)
      - 0.0
      - +6.0 ps
      - 0
-     - not routed
+     - 0 (detailed route)
      - 7,369.1
 
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

@@ -177,7 +177,7 @@ Throughput
 
 A fully surviving meshlet has 128 triangles and takes a partition 64 cycles at two triangles a cycle, so four partitions give one meshlet every 16 cycles. Memory allows one every 13 cycles, since a full meshlet costs 13 beats (one list entry, 8 index beats and 4 vertex-list beats). Compaction therefore sets the rate. The goal is at most 16.25 cycles a meshlet, which allows each partition one cycle of switching per meshlet (65 / 4), in the base and in the respin.
 
-The testbench's sustained workload replays 1,024 fully surviving meshlets at 128 cycles of read latency and prints ``FIGURE cycles_per_meshlet N`` over the steady state after the first 16 meshlets. The run is long enough for list refills to fall inside the measured window. ``model/throughput.py`` gives the rate that the reference model expects.
+The testbench's sustained workload replays 1,024 fully surviving meshlets at 128 cycles of read latency and prints ``FIGURE cycles_per_meshlet N`` over the steady state after the first 16 meshlets. The run is long enough for list refills to fall inside the measured window. ``model/throughput.py`` gives the rate that the reference model expects. The ``read_rate`` run measures the read side alone: it replays 300 meshlets of 128 triangles and 64 vertices with every triangle culled, at 4 cycles of read latency, and reads 13.11 cycles a meshlet, 0.992 beats a cycle (run 041's sign-off). A meshlet's header then costs no cycle of the return path, since it travels beside the beats.
 
 Clocks and resets
 -----------------
@@ -308,7 +308,7 @@ The die is a rectangle of about 3.5:1 (3.44:1 as built). The four partitions sta
 
 The sizes fit as follows with the estimates. The row is 4 x 150 + 3 x 6 + 2 x 5 = 628 um wide, within the die's 630 um, and the die is 82 + 2.7 + 92 = 176.7 um high, within 180 um. With the measured partition of 155.52 x 91.26 um, the row would be 4 x 155.52 + 3 x 6 + 2 x 5 = 650.1 um wide and the die 91.26 + 2.7 + 92 = 186.0 um high. The top then puts each partition's origin on a grid of 0.432 um in x (8 sites, 9 M5 tracks) and 8.64 um in y (32 rows), so that the partition's pins lie on the top's tracks and its edges on the top's rows. The end strips become 5.184 um, the partition pitch 161.568 um (channels of 6.048 um) and the south strip 95.04 um, and the die height is rounded up to whole rows. The die is therefore 2 x 5.184 + 3 x 161.568 + 155.52 = 650.592 um wide and 95.04 + 91.26 + 2.7 = 189.0 um high, a ratio of 3.44, with an area of 122,962 um2. The flow derives the outline from the first synthesis in the same way. It searches for the partition height at which the cells fill half the placeable area, takes the die height as that plus the two strips, the die width as 3.5 times the die height, and the partition width as the die width less the end strips and channels, divided by four.
 
-In the top strip, the command decoder sits at the west pins, the AXI port, walker and entry-buffer SRAMs at the centre of the south edge with their pins facing the walker, and the four fill registers under the four partitions' fill pins. The walker is left to the placer. Its list registers, which the command decoder loads, stand about halfway to the decoder, which puts the walker's centre near the mask SRAM's pin edge. A fence that keeps the walker between the two SRAMs cost 29 to 95 ps of setup slack at the clock tree stage on an earlier RTL, whose fill buffers took ``fill_ready`` into their input side (run 038), so it is not used.
+In the top strip, the command decoder sits at the west pins, the AXI port, walker and entry-buffer SRAMs at the centre of the south edge with their pins facing the walker, and the four fill registers under the four partitions' fill pins, each with its partition's configuration copy and reset bridge copy. The walker is left to the placer. Its list registers, which the command decoder loads, stand about halfway to the decoder, which puts the walker's centre near the mask SRAM's pin edge. A fence that keeps the walker between the two SRAMs cost 29 to 95 ps of setup slack at the clock tree stage on an earlier RTL, whose fill buffers took ``fill_ready`` into their input side (run 038), so it is not used.
 
 In the partition, the three 64x256 SRAMs stand in a row along the south edge, where the fill link enters, with their pins (all on one edge, on M4) facing the logic beside them. The fill and reference logic sits near the SRAM pins, the compactor and remap tables above the index buffers, and the raster and vertex-launch output registers along the north edge. The pass-through bus runs on M6 across the partition, from the SRAM row up, with ``fab_in`` and ``fab_out`` pins at the same heights on the west and east edges. The pins take every other M6 track between the partition's own M6 supply straps (pairs every 4.32 um), so that the top can draw M6 straps at the same heights across the channels and end strips, between the bus wires.
 

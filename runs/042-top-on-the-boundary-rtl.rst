@@ -54,3 +54,25 @@ Detailed route
 --------------
 
 ``make route-top NUM_CORES=11``: 16,099 violations after the first iteration, 3,407 after the second, 26 after the fifth, one from the tenth to the sixteenth, and 0 after the seventeenth (33 min 43 s of routing, 2,194 s for the stage), with no antenna violation. Run 039's detailed route had ended clean after 9 iterations. The routed repair rounds and the final stage (``make final-top NUM_CORES=14``) were started from this database.
+
+Routed rounds
+-------------
+
+``make final-top NUM_CORES=14`` from the detailed route. The first round, on parasitics extracted from the routed database::
+
+    slack extracted slow: setup -34.4 ps (TNS -58.2), hold -20.1 ps (TNS -36.6)
+    slack extracted fast: setup 204.8 ps (TNS 0.0), hold -34.3 ps (TNS -1224.5)
+    electrical extracted: 20 slew, capacitance or fanout violations
+    clock split: 7 driver copies
+    slack scan_free slow: setup 10.4 ps (TNS 0.0), hold 8.7 ps (TNS 0.0)
+    slack scan_free fast: setup 176.8 ps (TNS 0.0), hold 0.8 ps (TNS 0.0)
+    route_eco: 0 violations after detailed routing
+
+Run 039's first round had read -57.7 ps setup and -39.2 ps hold before its repair. This round repaired with 149 hold buffers and split seven clock nets, among them an entry gate's net whose 31 loads saw 373 ps of slew, and routed clean (2,215 s).
+
+The second round's extraction of that database reads setup -95.6 ps at the slow corner (TNS -2,047) and hold -54.8 ps at the fast corner (TNS -14,393), with 62 electrical violations. Timed on the same database and parasitics in a session of its own (the worst 30 endpoints of each kind):
+
+* Setup: each fill buffer's word select into ``fill_data``, mostly in partitions 2 and 0. The worst starts at ``u_distributor.g_partition[2].u_fill_buffer.header_upper``, whose SDFHx1 drives 37.3 fF with 486 ps of slew (225 ps) before its first buffer, and ends with an AO21x1 driving 20 fF to the fill register under the partition (150 ps, 321 ps of slew). The header select reaches 256 mux bits, and the mux stands between the entries at the return path and the fill registers at the partition's pins. ``free_contexts`` (the context counters, -59.5 ps) and the mask RAM's ``ce_in`` (-53.9 ps) follow.
+* Hold: every input of ``u_partition0`` (``vtx_ready``, ``cfg_word[0]``, the fill link, ``core_rst_n``, ``ras_credit``) by 38 to 55 ps. The partition's clock pin stands late against the top's registers: the round's balancing of partition pins against the register tree did not settle (core_clk error sums per partition +71.7/-6.2/-9.2/+4.0 ps, then +14.1/-63.8/-66.8/-53.6, then -5.6/-83.5/-86.5/-73.3 ps after four delay cells in front of the register tree), and the round then put ten delay cells in front of the partition pins.
+
+The second round's repair then closed setup on estimates (+3.2 ps) with 2,133 hold buffers, hold -22.6 ps on one endpoint, and its detailed route was running at this record's last commit. As in run 039, a routed round that repairs on estimates moves more than it fixes, here mostly through the partition pins' balance, which is the first thing to look at in the next run: the balancing step should settle before the repair, or the register tree's root delay and the partition pins should be set in one step.

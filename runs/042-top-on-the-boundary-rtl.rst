@@ -75,4 +75,4 @@ The second round's extraction of that database reads setup -95.6 ps at the slow 
 * Setup: each fill buffer's word select into ``fill_data``, mostly in partitions 2 and 0. The worst starts at ``u_distributor.g_partition[2].u_fill_buffer.header_upper``, whose SDFHx1 drives 37.3 fF with 486 ps of slew (225 ps) before its first buffer, and ends with an AO21x1 driving 20 fF to the fill register under the partition (150 ps, 321 ps of slew). The header select reaches 256 mux bits, and the mux stands between the entries at the return path and the fill registers at the partition's pins. ``free_contexts`` (the context counters, -59.5 ps) and the mask RAM's ``ce_in`` (-53.9 ps) follow.
 * Hold: every input of ``u_partition0`` (``vtx_ready``, ``cfg_word[0]``, the fill link, ``core_rst_n``, ``ras_credit``) by 38 to 55 ps. The partition's clock pin stands late against the top's registers: the round's balancing of partition pins against the register tree did not settle (core_clk error sums per partition +71.7/-6.2/-9.2/+4.0 ps, then +14.1/-63.8/-66.8/-53.6, then -5.6/-83.5/-86.5/-73.3 ps after four delay cells in front of the register tree), and the round then put ten delay cells in front of the partition pins.
 
-The second round's repair then closed setup on estimates (+3.2 ps) with 2,133 hold buffers, hold -22.6 ps on one endpoint, and its detailed route was running at this record's last commit. As in run 039, a routed round that repairs on estimates moves more than it fixes, here mostly through the partition pins' balance, which is the first thing to look at in the next run: the balancing step should settle before the repair, or the register tree's root delay and the partition pins should be set in one step.
+The second round's repair then closed setup on estimates (+3.2 ps) with 2,133 hold buffers, hold -22.6 ps on one endpoint. Its detailed route had 19,490 violations after the first iteration, 6,653 after the second and 1,995 after the sixth, and was still running at this record's last commit (about 48 minutes in). As in run 039, a routed round that repairs on estimates moves more than it fixes, here mostly through the partition pins' balance, which is the first thing to look at in the next run: the balancing step should settle before the repair, or the register tree's root delay and the partition pins should be set in one step.

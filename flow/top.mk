@@ -126,18 +126,20 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/route.key
 # repairs on those parasitics. The second round times the first one's
 # changes with their routed wires, and the third the second one's new nets;
 # a clean round copies its input's database, and the copy keeps the
-# input's date, so each round touches its output.
+# input's date, so each round touches its output. A round that stops on a
+# pin without an access point is started again with that pin's cell moved
+# (eco_round in the Makefile).
 define top_route_eco_round
 $(TOP_BUILD)/$(3).key: $(TOP_BUILD)/$(2).odb FORCE
-	@$$(call content_key,,$(TOP_BUILD)/$(2).odb flow/scripts/top_extract.tcl flow/scripts/extraction.tcl flow/scripts/top_route_eco.tcl flow/scripts/eco_round.tcl \
+	@$$(call content_key,,$(TOP_BUILD)/$(2).odb flow/scripts/top_extract.tcl flow/scripts/extraction.tcl flow/scripts/top_route_eco.tcl flow/scripts/eco_round.tcl flow/scripts/eco_reroute.tcl \
 		flow/scripts/top_clock.tcl scripts/clock_report.tcl $$(TOP_BACKEND_COMMON) $$(TOP_SDC) $$(TOP_VIEWS))
 
 $(TOP_BUILD)/8_$(1)_route_eco.odb: $(TOP_BUILD)/$(3).key
 	@echo "routed repair pitta_mpa, $(6) round: log in $(TOP_BUILD)/orfs/logs"
 	$$(call openroad_stage,$$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_extract.tcl,$(4)) \
 		PARTITION_VIEWS=$$(abspath $$(TOP_VIEWS_BUILD)) EXTRACT_INPUT=$(2)
-	$$(call openroad_stage,$$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_route_eco.tcl,8_$(1)_route_eco) \
-		PARTITION_VIEWS=$$(abspath $$(TOP_VIEWS_BUILD)) ECO_INPUT=$(2) ECO_OUTPUT=8_$(1)_route_eco ECO_CLOCK_SPLIT=$(5)
+	$$(call eco_round,$$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_route_eco.tcl,8_$(1)_route_eco,\
+		PARTITION_VIEWS=$$(abspath $$(TOP_VIEWS_BUILD)) ECO_INPUT=$(2) ECO_CLOCK_SPLIT=$(5) ECO_NEIGHBOUR_UM=0.2)
 	touch $$@
 endef
 $(eval $(call top_route_eco_round,1,8_route,route_eco,8_0_extract,1,first))

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] top_setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] eco_round.tcl]
+source [file join [file dirname [info script]] eco_reroute.tcl]
 source [file join [file dirname [info script]] top_clock.tcl]
 source [file join [file dirname [info script]] ../../scripts/clock_report.tcl]
 set input $::env(ECO_INPUT)
@@ -110,17 +111,21 @@ read_built_constraints
 report_corner_slack extracted
 set electrical [check_electrical extracted]
 
-# Take the fill out
+# Take the fill out and rebuild the global route
 #
-# The global route is made after the repair, for every net (below).
+# Incremental routing starts from a global route, and the database keeps
+# only the detailed wires. Every unchanged net keeps its detailed wire
+# (below).
 remove_fillers
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route -congestion_iterations 100
 set before [dict create]
 foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 set cells_before [cell_snapshot $block]
 set masters_before [master_snapshot $block]
+set wired_before [wired_nets $block]
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -128,6 +133,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+global_route -start_incremental
 
 # Delay the register trees while the partition pins are late
 #
@@ -340,7 +346,9 @@ report_corner_slack port_skew
 repair_design -slew_margin 5 -cap_margin 5
 repair_setup_swaps_first 10 $::env(SETUP_SLACK_MARGIN)
 repair_hold_with_scan
+set moved [move_access_cells $block [access_pins $output] $::env(ECO_ACCESS_SITES)]
 detailed_placement
+check_access_cells_moved $block $moved
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -352,95 +360,109 @@ if {[catch {check_placement -verbose} result]} {
   stage_fail "check_placement after repair: $result"
 }
 
-# Count the changed nets and remove every signal wire
+# Remove the wires of every changed net and of the nets beside it
 #
-# Routing only the changed nets stopped with DRT-1231 (a flop's D pin with
-# no access point) on the 453 hold buffers' nets, whose pins the kept
-# wires had closed in. Every net is routed again in detail from its
-# global route.
-set changed 0
+# Runs 039 and 042 removed every wire and routed the whole top again in
+# each round. Run 042's first round then put partition 0's first core_clk
+# repeater net (60 um from the column at x 380 um to the row under the
+# partitions) on a 215 um detour over M7: the pin came 55 ps later than on
+# the detailed route stage's wire, so the second round found partition 0
+# late by 72 ps (weighted sum) where the first round had left it 25 ps
+# early, and its hold repair added 2,133 buffers. As in the partition's
+# rounds (route_eco.tcl), a net is now routed again only where its pins
+# or cells changed or moved, or where its wires on M1 and M2 come within
+# ECO_NEIGHBOUR_UM of such a pin or of a new, moved or resized cell
+# (eco_reroute.tcl); every other net, the clock tree's included, keeps its
+# extracted wire. A new net has no wire yet.
+set ::eco_top_level 2
+set touched [touched_cells $block $cells_before]
+set changed_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    incr changed
+    lappend changed_nets $net
   }
 }
-set touched [llength [touched_cells $block $cells_before]]
 
 # A round that only swapped threshold voltages keeps every wire
-if {!$changed && !$touched} {
+if {![llength $changed_nets] && ![llength $touched]} {
   puts "route_eco: no net or cell changed, every wire kept"
   write_swapped_copy $block $masters_before $input $output
   stage_end
   exit 0
-} else {
-  foreach net [$block getNets] {
+}
+set unwired 0
+foreach name $wired_before {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] ne "NULL" || $net in $changed_nets} continue
+  lappend changed_nets $net
+  incr unwired
+}
+puts "route_eco: $unwired nets lost their wires in repair and are routed again"
+set neighbours [eco_neighbour_nets $block $changed_nets $touched $::env(ECO_NEIGHBOUR_UM)]
+foreach net [concat $changed_nets [lmap name $neighbours {$block findNet $name}]] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "route_eco: [llength $changed_nets] nets changed, [llength $neighbours] nets beside them and\
+  [llength $touched] new, moved or resized cells routed again"
+
+# Leave congestion to the detailed router, which fails the round on any
+# violation that it leaves
+global_route -end_incremental -allow_congestion -congestion_report_file [level_path reports/$output.congestion.rpt]
+
+# Route the changed nets in detail
+#
+# Run 039's first round held one M2 spacing marker between
+# beat_data[94] and the mask RAM from about its 20th iteration to its
+# 64th. As in the detailed route stage (top_route.tcl), a pass stops at
+# its 40th iteration, and the nets of the markers left are routed again,
+# three times at most, with every other wire kept. Rerouted alone, the
+# same net came back 15 nm from the RAM's M2 obstruction at two other
+# places, so each marker's box, grown by 0.1 um, also becomes a routing
+# obstruction on its layer before the nets are routed again. A stop on a
+# pin without an access point lists the pin, and the next attempt moves
+# its cell (move_access_cells in eco_round.tcl).
+set strips [block_sram_edges]
+puts "route_eco: [llength $strips] strips along the SRAM edges blocked"
+route_or_list_pin $output -droute_end_iter 40 -verbose 1 -output_drc [level_path reports/$output.drc.rpt]
+set violations [detailed_route_num_drvs]
+puts "route_eco: $violations violations after detailed routing"
+set report [level_path reports/$output.drc.rpt]
+for {set retry 1} {$violations > 0 && $retry <= 3} {incr retry} {
+  set removed 0
+  set names [marker_nets $report]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      stage_fail "$report names net $name, which the database does not hold"
+    }
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr removed
     }
   }
-  puts "route_eco: $changed nets changed and $touched cells new, moved or resized, every net routed again"
-  # A global route of every net
-  #
-  # Run 039's first round, once its repair had changed 1,766 nets and
-  # 1,012 cells, spent over 40 minutes on one thread in the incremental
-  # global route's maze routing (GlobalRouter::endIncremental) and was
-  # stopped. Since every net is routed again in detail anyway, the round
-  # now routes every net globally from scratch, which takes about a minute
-  # at this size.
-  global_route -congestion_iterations 100 -congestion_report_file [level_path reports/$output.congestion.rpt]
-
-  # Route every net in detail
-  #
-  # Run 039's first round held one M2 spacing marker between
-  # beat_data[94] and the mask RAM from about its 20th iteration to its
-  # 64th. As in the detailed route stage (top_route.tcl), a pass stops at
-  # its 40th iteration, and the nets of the markers left are routed again,
-  # three times at most, with every other wire kept. Rerouted alone, the
-  # same net came back 15 nm from the RAM's M2 obstruction at two other
-  # places, so each marker's box, grown by 0.1 um, also becomes a routing
-  # obstruction on its layer before the nets are routed again.
-  set strips [block_sram_edges]
-  puts "route_eco: [llength $strips] strips along the SRAM edges blocked"
-  detailed_route -droute_end_iter 40 -verbose 1 -output_drc [level_path reports/$output.drc.rpt]
+  set blocked [block_markers $report 0.1]
+  lappend strips {*}$blocked
+  puts "route_eco: retry $retry, wires of $removed nets removed: [join $names {, }], [llength $blocked] markers blocked"
+  if {!$removed} break
+  set report [level_path reports/${output}_retry_$retry.drc.rpt]
+  route_or_list_pin $output -droute_end_iter 40 -verbose 1 -output_drc $report
   set violations [detailed_route_num_drvs]
-  puts "route_eco: $violations violations after detailed routing"
-  set report [level_path reports/$output.drc.rpt]
-  for {set retry 1} {$violations > 0 && $retry <= 3} {incr retry} {
-    set removed 0
-    set names [marker_nets $report]
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        stage_fail "$report names net $name, which the database does not hold"
-      }
-      if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
-      }
-    }
-    set blocked [block_markers $report 0.1]
-    lappend strips {*}$blocked
-    puts "route_eco: retry $retry, wires of $removed nets removed: [join $names {, }], [llength $blocked] markers blocked"
-    if {!$removed} break
-    set report [level_path reports/${output}_retry_$retry.drc.rpt]
-    detailed_route -droute_end_iter 40 -verbose 1 -output_drc $report
-    set violations [detailed_route_num_drvs]
-    puts "route_eco: $violations violations after retry $retry"
-  }
-  if {$violations > 0} {
-    stage_fail "$violations routing violations left after detailed routing"
-  }
-  foreach obstruction $strips {
-    odb::dbObstruction_destroy $obstruction
-  }
-  check_antennas -report_file [level_path reports/$output.antennas.txt]
+  puts "route_eco: $violations violations after retry $retry"
 }
+if {$violations > 0} {
+  stage_fail "$violations routing violations left after detailed routing"
+}
+foreach obstruction $strips {
+  odb::dbObstruction_destroy $obstruction
+}
+check_antennas -report_file [level_path reports/$output.antennas.txt]
 write_stage ${output}_routed.odb
 
 # Fill the rows again

@@ -129,6 +129,16 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/route.key
 # input's date, so each round touches its output. A round that stops on a
 # pin without an access point is started again with that pin's cell moved
 # (eco_round in the Makefile).
+#
+# Every round splits clock nets (ECO_CLOCK_SPLIT 1), and so none runs the
+# port skew step (top_route_eco.tcl). In run 043's second round that step
+# put 21 delay cells in front of eleven register tree branches (up to 377
+# registers each) to bring port registers from up to 65 ps before the
+# mean into the 47.2 ps window. The axi_rdata input registers then missed
+# hold, the repair put 1,137 hold buffers mostly beside the AXI pins
+# (0.096 um apart on the south edge), and the detailed route there kept 39
+# markers at x 304 to 309 um after 40 iterations, and 138 after the first
+# retry. The port registers' window is left to sign-off (signoff/pending).
 define top_route_eco_round
 $(TOP_BUILD)/$(3).key: $(TOP_BUILD)/$(2).odb FORCE
 	@$$(call content_key,,$(TOP_BUILD)/$(2).odb flow/scripts/top_extract.tcl flow/scripts/extraction.tcl flow/scripts/top_route_eco.tcl flow/scripts/eco_round.tcl flow/scripts/eco_reroute.tcl \
@@ -143,8 +153,8 @@ $(TOP_BUILD)/8_$(1)_route_eco.odb: $(TOP_BUILD)/$(3).key
 	touch $$@
 endef
 $(eval $(call top_route_eco_round,1,8_route,route_eco,8_0_extract,1,first))
-$(eval $(call top_route_eco_round,2,8_1_route_eco,route_eco_2,8_1_extract,0,second))
-$(eval $(call top_route_eco_round,3,8_2_route_eco,route_eco_3,8_2_extract,0,third))
+$(eval $(call top_route_eco_round,2,8_1_route_eco,route_eco_2,8_1_extract,1,second))
+$(eval $(call top_route_eco_round,3,8_2_route_eco,route_eco_3,8_2_extract,1,third))
 
 # The final stage merges the partition's own layout into the GDS.
 TOP_PARTITION_GDS ?= $(PARTITION_BUILD)/final.gds

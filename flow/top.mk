@@ -92,7 +92,7 @@ TOP_BACKEND ?= flow/pitta_mpa/backend.mk
 TOP_BACKEND_COMMON = flow/scripts/common.tcl flow/scripts/backend.tcl flow/scripts/top_setup.tcl \
 	$(TOP_CONFIG) $(TOP_BACKEND)
 
-.PHONY: cts-top global-route-top route-top route-eco-top final-top
+.PHONY: cts-top global-route-top route-top route-eco-top route-fix-top final-top
 
 $(TOP_BUILD)/cts.key: $(TOP_BUILD)/4_place.odb FORCE
 	@$(call content_key,,$(TOP_BUILD)/4_place.odb flow/scripts/top_cts.tcl flow/scripts/top_clock.tcl scripts/clock_report.tcl \
@@ -156,11 +156,26 @@ $(eval $(call top_route_eco_round,1,8_route,route_eco,8_0_extract,1,first))
 $(eval $(call top_route_eco_round,2,8_1_route_eco,route_eco_2,8_1_extract,1,second))
 $(eval $(call top_route_eco_round,3,8_2_route_eco,route_eco_3,8_2_extract,1,third))
 
+# Last fixes after the rounds (top_route_fix.tcl): slew with scan_en free,
+# and delay cells in front of the hold endpoints that repair leaves, from
+# parasitics extracted in a session of its own
+$(TOP_BUILD)/route_fix.key: $(TOP_BUILD)/8_3_route_eco.odb FORCE
+	@$(call content_key,,$(TOP_BUILD)/8_3_route_eco.odb flow/scripts/top_extract.tcl flow/scripts/extraction.tcl flow/scripts/top_route_fix.tcl \
+		flow/scripts/eco_round.tcl flow/scripts/eco_reroute.tcl flow/scripts/top_clock.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
+
+$(TOP_BUILD)/8_4_route_fix.odb: $(TOP_BUILD)/route_fix.key
+	@echo "routed fixes pitta_mpa: log in $(TOP_BUILD)/orfs/logs"
+	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_extract.tcl,8_3_extract) \
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) EXTRACT_INPUT=8_3_route_eco
+	$(call eco_round,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_route_fix.tcl,8_4_route_fix,\
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) ECO_INPUT=8_3_route_eco ECO_NEIGHBOUR_UM=0.2)
+	touch $@
+
 # The final stage merges the partition's own layout into the GDS.
 TOP_PARTITION_GDS ?= $(PARTITION_BUILD)/final.gds
 
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/8_3_route_eco.odb FORCE
-	@$(call content_key,,$(TOP_BUILD)/8_3_route_eco.odb $(TOP_PARTITION_GDS) flow/scripts/top_final.tcl flow/scripts/extraction.tcl flow/scripts/top_clock.tcl \
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/8_4_route_fix.odb FORCE
+	@$(call content_key,,$(TOP_BUILD)/8_4_route_fix.odb $(TOP_PARTITION_GDS) flow/scripts/top_final.tcl flow/scripts/extraction.tcl flow/scripts/top_clock.tcl \
 		scripts/clock_report.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.key
@@ -190,6 +205,7 @@ cts-top: $(TOP_BUILD)/6_cts.odb
 global-route-top: $(TOP_BUILD)/7_global_route.odb
 route-top: $(TOP_BUILD)/8_route.odb
 route-eco-top: $(TOP_BUILD)/8_3_route_eco.odb
+route-fix-top: $(TOP_BUILD)/8_4_route_fix.odb
 final-top: $(TOP_BUILD)/final.odb
 
 # Partition views from its placed database

@@ -389,5 +389,14 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 0
      - 0 (detailed route)
      - 7,369.1
+   * - `043 <043-top-rounds-on-changed-nets.rst>`_
+     - top
+     - final and sign-off (fails on port skew only); rounds from run 042's detailed route
+     - +5.5 / +83.8 (final, extracted)
+     - 0.0
+     - +3.2 ps
+     - 0
+     - 0 (rounds and fix stage)
+     - 7,391.3
 
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

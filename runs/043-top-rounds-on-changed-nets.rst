@@ -120,11 +120,15 @@ Flat timing (``make flat-timing``'s commands, 14:04 to 14:14): ``FLAT TIMING PAS
 Sign-off
 --------
 
-``signoff run signoff/pitta_mpa.toml -j 13 --record --out build/signoff/top`` at commit ``f0ef8fd`` on that final database (14:04 to about 15:10): every check passed but 'clocks', which failed one item of 16::
+``signoff run signoff/pitta_mpa.toml -j 13 --record --out build/signoff/top`` at commit ``f0ef8fd`` on that final database (14:04 to 15:16): every check passed but 'clocks', which failed one item of 16::
 
     fail port_skew/func/SS/core_clk: 0.062248 ns (at most 0.047165), u_distributor.g_partition[2].u_fill_buffer.g_entry[1].data[442]$_DFF_P_/CLK at 0.7115, mean 0.6493; 65 of 1223 port registers over
 
-The worst register is late, behind a split copy of its entry clock gate, where the port skew step (which only delays early branches) had left such registers alone in run 042 and in the first try of run 043's second round. The miss is listed in ``signoff/pending``. Among the checks that passed: gatesim 24 of 24 (the twelve bench runs, the one-cycle core resets at their three positions among them, on the synthesized and the final netlist), lvs 7 of 7, drc 3 of 3 (on 251 of the die's 1,254 windows, as the command draws them), slack 36 of 36, electrical 13 of 13, power 4 of 4.
+The worst register is late, behind a split copy of its entry clock gate, where the port skew step (which only delays early branches) had left such registers alone in run 042 and in the first try of run 043's second round. The miss is listed in ``signoff/pending``. Among the checks that passed: gatesim 24 of 24 (the twelve bench runs, the one-cycle core resets at their three positions among them, on the synthesized and the final netlist), lvs 7 of 7, drc 3 of 3 (on 251 of the die's 1,254 windows, as the command draws them), slack 36 of 36, electrical 13 of 13, power 4 of 4 (164.9 mW on the workload at the typical corner), ir 2 of 2 (0.31% on VDD, 0.60% on VSS). The verdict::
+
+    SIGNOFF FAIL pitta_mpa (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are in ``runs/signoff.csv`` (setup +3.1 ps, hold +2.0 ps, 44,592 timed endpoints, wire length 684,210 um).
 
 A first sign-off run on the third round's final database (before the fix stage) was stopped after its first eleven checks had passed, since its timing and electrical items were known to miss.
 

@@ -92,7 +92,7 @@ TOP_BACKEND ?= flow/pitta_mpa/backend.mk
 TOP_BACKEND_COMMON = flow/scripts/common.tcl flow/scripts/backend.tcl flow/scripts/top_setup.tcl \
 	$(TOP_CONFIG) $(TOP_BACKEND)
 
-.PHONY: cts-top global-route-top route-top route-eco-top route-fix-top final-top
+.PHONY: cts-top global-route-top route-top route-eco-top route-fix-top port-skew-top final-top
 
 $(TOP_BUILD)/cts.key: $(TOP_BUILD)/4_place.odb FORCE
 	@$(call content_key,,$(TOP_BUILD)/4_place.odb flow/scripts/top_cts.tcl flow/scripts/top_clock.tcl scripts/clock_report.tcl \
@@ -138,7 +138,8 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/route.key
 # hold, the repair put 1,137 hold buffers mostly beside the AXI pins
 # (0.096 um apart on the south edge), and the detailed route there kept 39
 # markers at x 304 to 309 um after 40 iterations, and 138 after the first
-# retry. The port registers' window is left to sign-off (signoff/pending).
+# retry. The port registers' window is left to the port skew stage after
+# the fix stage (top_port_skew.tcl), which works leaf by leaf.
 define top_route_eco_round
 $(TOP_BUILD)/$(3).key: $(TOP_BUILD)/$(2).odb FORCE
 	@$$(call content_key,,$(TOP_BUILD)/$(2).odb flow/scripts/top_extract.tcl flow/scripts/extraction.tcl flow/scripts/top_route_eco.tcl flow/scripts/eco_round.tcl flow/scripts/eco_reroute.tcl \
@@ -171,11 +172,25 @@ $(TOP_BUILD)/8_4_route_fix.odb: $(TOP_BUILD)/route_fix.key
 		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) ECO_INPUT=8_3_route_eco ECO_NEIGHBOUR_UM=0.2)
 	touch $@
 
+# Port registers into sign-off's port skew window (top_port_skew.tcl), leaf
+# by leaf, from parasitics extracted in a session of its own
+$(TOP_BUILD)/port_skew.key: $(TOP_BUILD)/8_4_route_fix.odb FORCE
+	@$(call content_key,,$(TOP_BUILD)/8_4_route_fix.odb flow/scripts/top_extract.tcl flow/scripts/extraction.tcl flow/scripts/top_port_skew.tcl \
+		flow/scripts/top_eco.tcl flow/scripts/eco_round.tcl flow/scripts/eco_reroute.tcl flow/scripts/top_clock.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
+
+$(TOP_BUILD)/8_5_port_skew.odb: $(TOP_BUILD)/port_skew.key
+	@echo "port skew pitta_mpa: log in $(TOP_BUILD)/orfs/logs"
+	$(call openroad_stage,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_extract.tcl,8_4_extract) \
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) EXTRACT_INPUT=8_4_route_fix
+	$(call eco_round,$(TOP_BACKEND),$(TOP_BUILD),flow/scripts/top_port_skew.tcl,8_5_port_skew,\
+		PARTITION_VIEWS=$(abspath $(TOP_VIEWS_BUILD)) ECO_INPUT=8_4_route_fix ECO_NEIGHBOUR_UM=0.2)
+	touch $@
+
 # The final stage merges the partition's own layout into the GDS.
 TOP_PARTITION_GDS ?= $(PARTITION_BUILD)/final.gds
 
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/8_4_route_fix.odb FORCE
-	@$(call content_key,,$(TOP_BUILD)/8_4_route_fix.odb $(TOP_PARTITION_GDS) flow/scripts/top_final.tcl flow/scripts/extraction.tcl flow/scripts/top_clock.tcl \
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/8_5_port_skew.odb FORCE
+	@$(call content_key,,$(TOP_BUILD)/8_5_port_skew.odb $(TOP_PARTITION_GDS) flow/scripts/top_final.tcl flow/scripts/extraction.tcl flow/scripts/top_clock.tcl \
 		scripts/clock_report.tcl $(TOP_BACKEND_COMMON) $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.key
@@ -206,6 +221,7 @@ global-route-top: $(TOP_BUILD)/7_global_route.odb
 route-top: $(TOP_BUILD)/8_route.odb
 route-eco-top: $(TOP_BUILD)/8_3_route_eco.odb
 route-fix-top: $(TOP_BUILD)/8_4_route_fix.odb
+port-skew-top: $(TOP_BUILD)/8_5_port_skew.odb
 final-top: $(TOP_BUILD)/final.odb
 
 # Partition views from its placed database

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] top_clock.tcl]
 source [file join [file dirname [info script]] ../../scripts/clock_report.tcl]
 source [file join [file dirname [info script]] extraction.tcl]
 stage_start final
-read_top_stage 8_4_route_fix.odb
+read_top_stage 8_5_port_skew.odb
 read_constraints $::env(SDC_FILE)
 set_wires
 global_connect

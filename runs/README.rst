@@ -398,5 +398,14 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 0
      - 0 (rounds and fix stage)
      - 7,391.3
+   * - `044 <044-top-port-skew-stage.rst>`_
+     - top
+     - port skew stage, final and sign-off (SIGNOFF PASS); from run 043's fix stage
+     - +1.8 / +83.8 (final, extracted)
+     - 0.0
+     - +0.3 ps
+     - 0
+     - 0 (port skew stage)
+     - 7,391.8
 
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.

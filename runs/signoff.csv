@@ -32,15 +32,15 @@ mpa_partition-respin,wire_length_um,338879
 pitta_mpa,bench_cycles_per_meshlet,16
 pitta_mpa,bench_read_beats_per_cycle,0.992
 pitta_mpa,bench_read_cycles_per_meshlet,13.11
-pitta_mpa,cell_area_um2,7108.89
+pitta_mpa,cell_area_um2,7109.34
 pitta_mpa,core_area_um2,121935
 pitta_mpa,die_area_um2,122962
 pitta_mpa,excepted_endpoints,0
 pitta_mpa,exceptions,2
-pitta_mpa,hold_slack_ns,0.002013
+pitta_mpa,hold_slack_ns,0.000264
 pitta_mpa,period_ns,0.9433
-pitta_mpa,power_mw,164.888
-pitta_mpa,setup_slack_ns,0.003111
+pitta_mpa,power_mw,164.873
+pitta_mpa,setup_slack_ns,0.003578
 pitta_mpa,synth_cells,29476
 pitta_mpa,timed_endpoints,44592
-pitta_mpa,wire_length_um,684206
+pitta_mpa,wire_length_um,684268

@@ -16,7 +16,7 @@ At the typical corner the late register read 47.0 ps, 0.2 ps inside the window. 
 Change
 ------
 
-``flow/scripts/top_port_skew.tcl`` (``make port-skew-top``, stage ``8_5_port_skew``, commit ``193af00``) reads the fix stage's database with parasitics extracted in a session of its own and aims 5 ps inside the window:
+``flow/scripts/top_port_skew.tcl`` (``make port-skew-top``, stage ``8_5_port_skew``, commit ``796f2c0``) reads the fix stage's database with parasitics extracted in a session of its own and aims 5 ps inside the window:
 
 - each leaf whose port registers come early gets, for its buffer, the first master in the order BUFx12f to BUFx2, SLVT, LVT, RVT within a size, that brings them into the aim without a clock pin slew above the tree's worst (57.2 ps); where none does, a delay cell goes in front of the early registers alone, and its master is chosen the same way;
 - each late register moves to the nearest leaf of another copy of its clock gate (the same master, enable and test enable) whose registers lie inside half the aim;
@@ -71,7 +71,7 @@ Checks on the final database
 Sign-off
 --------
 
-``signoff run signoff/pitta_mpa.toml -j 8 --record`` at commit ``193af00`` (16:50 to 18:24): ``SIGNOFF PASS pitta_mpa: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``::
+``signoff run signoff/pitta_mpa.toml -j 8 --record`` at commit ``796f2c0`` (16:50 to 18:24): ``SIGNOFF PASS pitta_mpa: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``::
 
     port_skew/func/SS/core_clk  pass 0.043286 ns (at most 0.047165), u_axi_read.beat_data[437]$_DFF_P_/CLK at 0.6067, mean 0.65; 0 of 1223 port registers over
     port_skew/func/TT/core_clk  pass 0.036524 ns (at most 0.047165), ...g_partition[1].u_fill_buffer.g_entry[1].data[373]$_DFF_P_/CLK at 0.5155, mean 0.4789

@@ -86,3 +86,8 @@ Sign-off
 DRC, LVS, routing, electrical, the 24 gate-level runs, bench, mutants and coverage pass. The hold slack at the fast corner is 0.3 ps, on a scan path inside the list walker (``list_remaining_upper_less[15]`` to ``[13]``); run 043's sign-off read +2.0 ps as its worst hold. This margin is thin, and flat timing reads the same +0.3 ps. A first ``signoff run --only slack,clocks`` on the same database (``build/signoff/top_quick``) read the same setup and hold and was stopped during its clocks check. The respin top's sign-off run started beside this one was killed (make reported 'Killed' after its grid check) while this run's own process held 12 GB and six view sessions held 2.3 GB each on the 47 GB machine, and was run again alone; see the README.
 
 The top's views (``make views-top``, three single-thread sessions) took 68 minutes.
+
+Respin top
+----------
+
+``make respin-top`` streamed run 044's top DEF again with the respin partition's GDS: ``layer_xor.py: PASS, every layer through M1 is identical``. ``make views-respin-top`` (64 minutes) and ``make signoff-respin-top SIGNOFF_CORES=11`` at commit ``92e50a2`` (18:25 to 19:37, alone on the machine but for the views): ``SIGNOFF PASS pitta_mpa-respin: 30 passed; not applicable: antenna, rebuilt, faults, record``. The frozen check finds no change in ports, netlist, clock tree, placement, pins, outline and each layer from V0 to M7; port skew 43.3 ps, setup +4.4 ps, hold +0.3 ps, IR 0.31% / 0.60%, 164.9 mW; the 24 gate-level runs on the respin RTL's cases (the three one-cycle core resets and ``reset_credit`` among them) pass on the synthesized and final netlists. ``make handoff`` and ``make handoff-respin`` then gathered both revisions' views in ``build/handoff``.

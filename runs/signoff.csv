@@ -44,3 +44,18 @@ pitta_mpa,setup_slack_ns,0.003578
 pitta_mpa,synth_cells,29476
 pitta_mpa,timed_endpoints,44592
 pitta_mpa,wire_length_um,684268
+pitta_mpa-respin,bench_cycles_per_meshlet,16
+pitta_mpa-respin,bench_read_beats_per_cycle,0.992
+pitta_mpa-respin,bench_read_cycles_per_meshlet,13.11
+pitta_mpa-respin,cell_area_um2,7109.34
+pitta_mpa-respin,core_area_um2,121935
+pitta_mpa-respin,die_area_um2,122962
+pitta_mpa-respin,excepted_endpoints,0
+pitta_mpa-respin,exceptions,2
+pitta_mpa-respin,hold_slack_ns,0.000264
+pitta_mpa-respin,period_ns,0.9433
+pitta_mpa-respin,power_mw,164.881
+pitta_mpa-respin,setup_slack_ns,0.004385
+pitta_mpa-respin,synth_cells,29476
+pitta_mpa-respin,timed_endpoints,44600
+pitta_mpa-respin,wire_length_um,684268

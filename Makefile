@@ -336,6 +336,11 @@ reset-pulse:
 respin-rtl:
 	scripts/respin_rtl.sh
 
+# Workload rate with two and four resident contexts, outside the test list
+.PHONY: context-rate
+context-rate:
+	scripts/context_rate.sh $(NUM_CORES)
+
 # Scan shift through every chain of a level's final netlist
 .PHONY: scan-shift-partition scan-shift-top flat-timing
 scan-shift-partition: $(PARTITION_BUILD)/final.odb

@@ -120,7 +120,7 @@ A triangle therefore reaches the link two cycles after the decision to issue it,
 Raster credits
 ~~~~~~~~~~~~~~
 
-Each raster link starts with 24 credits, one per triangle, and the partition issues a pair only while at least 2 credits remain (4 in the respin). The raster side returns each credit 5 cycles after its triangle was on the link (6 in the respin). Inside the partition, a triangle takes two cycles from the issue decision to the link (the remap stage and the output register), and a returned credit takes two from ``rasK_credit`` to the count (the input register and the counter). The partition's share of the round trip is therefore 4 cycles.
+Each raster link starts with 24 credits, one per triangle, and the partition issues a pair only while at least 2 credits remain (4 in the respin). The link is budgeted for a raster side that returns each credit 5 cycles after its triangle was on the link (6 in the respin). Inside the partition, a triangle takes two cycles from the issue decision to the link (the remap stage and the output register), and a returned credit takes two from ``rasK_credit`` to the count (the input register and the counter). The partition's share of the round trip is therefore 4 cycles.
 
 The loop runs at two triangles a cycle when the credits in flight over one round trip, plus the threshold, fit in the pool:
 
@@ -159,9 +159,11 @@ A context holds one meshlet's header, cull mask, referenced-vertex mask and rema
 
 ``RESIDENT_CONTEXTS x 64 >= read latency + 120``
 
-At 64 cycles of latency this needs 3 contexts, and at the design point of 128 cycles it needs 4 (4 x 64 = 256 against 248). ``RESIDENT_CONTEXTS`` is therefore 4. With two contexts a partition delivers a meshlet about every (128 + 120) / 2 = 124 cycles, so the block gives one every 31 cycles.
+This holds for four contexts at a fixed read latency. At 64 cycles of latency the rule asks for 3 contexts, and at the design point of 128 cycles for 4 (4 x 64 = 256 against 248). ``RESIDENT_CONTEXTS`` is therefore 4. With two contexts a partition delivers a meshlet about every (128 + 120) / 2 = 124 cycles, so the block gives one every 31 cycles.
 
 The testbench's sustained workload, run at fixed read latencies on the RTL of run 041, bears this out. With four contexts it gives 16.00 to 16.15 cycles a meshlet from 128 to 136 cycles of latency, within the goal of 16.25. Between 138 and 142 cycles the figure depends on how the latency falls against the rotation (16.72 at 138, 16.02 at 140), and from 142 to 170 cycles it lies between 16.46 and 18.05. With two contexts it gives 30.88 cycles a meshlet at 128 cycles of latency, 23.62 at 64 and 19.87 at 32.
+
+With two contexts the rate at short read latency depends on how the meshlets fall against the rotation. From 1 to 8 cycles of latency it lies between 15.9 and 18.0 cycles a meshlet (the workload gives 16.19 at 1 cycle and 16.87 at 8), so two contexts do not hold the goal at any latency. The highest figure, 17.98 at every latency from 1 to 8 cycles, comes from a run that starts with a short mixed replay whose first reads return in 1 to 40 cycles, after which the rotation settles into a slower pattern for the rest of the run. Four contexts can also settle into it after such a start, though rarely. Of 1,536 such runs of 300 meshlets from 1 to 136 cycles of latency, 3 exceed 16.25 (16.91 at most, at 64 cycles), and so do 3 of 6 such runs of 1,000 meshlets (17.14 at most, at 64 cycles). With the latency fixed for the whole run, four contexts stay at or below 16.08 at every latency measured from 1 to 136 cycles, in both revisions. These figures come from ``make context-rate`` on the RTL of run 041, which the testbench guide describes.
 
 Strict rotation
 ---------------

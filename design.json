@@ -50,16 +50,16 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=random_culls +case=random_culls +seed=1 +then=backpressure:random_culls:3,credit_starve:random_culls:5",
-      "+test=short_empty +case=short_empty +then=malformed:malformed,boundary_4k:boundary_4k",
+      "+test=short_empty +case=short_empty +then=malformed:malformed,boundary_4k:boundary_4k,credit_starve:credit_starve:2",
       "+test=config_between +case=config_between +then=latency_64:empty_after_full",
-      "+test=credit_starve +case=credit_starve +seed=2",
       "+test=reset_core +case=reset_before +case2=reset_after",
       "+test=reset_fab +case=sole_references +seed=4",
       "+test=reset_pulse +case=full_references +pulse=launch",
       "+test=reset_pulse +case=reset_before +pulse=raster",
       "+test=reset_pulse +case=reset_before +pulse=read",
       "+test=reset_credit +case=reset_credit",
-      "+test=read_rate +case=culled_reads"
+      "+test=read_rate +case=culled_reads",
+      "+test=page_end +case=page_end_list"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,17 +43,17 @@ set core_budget [expr {0.3 * $core_period}]
 set fab_budget [expr {0.3 * $fab_period}]
 
 # Scan chains by clock
-# Chains 19:0 are the top's own, and chain 11 of each partition holds its
+# Chains 23:0 are the top's own, and chain 11 of each partition holds its
 # pass-through registers on fab_clk.
 set fab_chains {}
 foreach partition {0 1 2 3} {
-    lappend fab_chains [expr {20 + 12 * $partition + 11}]
+    lappend fab_chains [expr {24 + 12 * $partition + 11}]
 }
 set core_scan_in {}
 set core_scan_out {}
 set fab_scan_in {}
 set fab_scan_out {}
-for {set chain 0} {$chain < 68} {incr chain} {
+for {set chain 0} {$chain < 72} {incr chain} {
     if {$chain in $fab_chains} {
         lappend fab_scan_in "scan_in\[$chain\]"
         lappend fab_scan_out "scan_out\[$chain\]"

@@ -50,16 +50,16 @@
     "plusargs": [
       "+test=workload +case=workload +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
       "+test=random_culls +case=random_culls +seed=1 +then=backpressure:random_culls:3,credit_starve:random_culls:5 +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
-      "+test=short_empty +case=short_empty +then=malformed:malformed,boundary_4k:boundary_4k +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
+      "+test=short_empty +case=short_empty +then=malformed:malformed,boundary_4k:boundary_4k,credit_starve:credit_starve:2 +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
       "+test=config_between +case=config_between +then=latency_64:empty_after_full +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
-      "+test=credit_starve +case=credit_starve +seed=2 +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
       "+test=reset_core +case=reset_before +case2=reset_after +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
       "+test=reset_fab +case=sole_references +seed=4 +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
       "+test=reset_pulse +case=full_references +pulse=launch +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
       "+test=reset_pulse +case=reset_before +pulse=raster +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
       "+test=reset_pulse +case=reset_before +pulse=read +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
       "+test=reset_credit +case=reset_credit +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
-      "+test=read_rate +case=culled_reads +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6"
+      "+test=read_rate +case=culled_reads +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6",
+      "+test=page_end +case=page_end_list +cases=build/respin/tree/tests/cases +revision=respin +credit_latency=6"
     ]
   },
   "spec": "doc/specification.rst",

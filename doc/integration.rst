@@ -109,7 +109,7 @@ The functional mode holds ``scan_en`` at 0 by case analysis. The shift mode hold
 Scan
 ----
 
-The block has 68 scan chains of at most 500 flops each: 20 for the top's own flops, then 12 for each partition from west to east, with the fabric clock's flops on their own chain in each partition. ``scan_in[N]`` feeds chain N and ``scan_out[N]`` ends it. The ASAP7 scan flop has only an inverted output, so a chain with an odd number of flops returns its data inverted, and the patterns must allow for it. Clock gates open in shift, since their test enable is tied to ``scan_en``.
+The block has 72 scan chains of at most 500 flops each: 24 for the top's own flops, then 12 for each partition from west to east, with the fabric clock's flops on their own chain in each partition. ``scan_in[N]`` feeds chain N and ``scan_out[N]`` ends it. The ASAP7 scan flop has only an inverted output, so a chain with an odd number of flops returns its data inverted, and the patterns must allow for it. Clock gates open in shift, since their test enable is tied to ``scan_en``.
 
 Respin
 ------

@@ -249,8 +249,8 @@ Bursts come from three kinds of source: the next list burst, the first burst of 
      - The new meshlet's first burst goes first.
    * - Later bursts of meshlets in progress on two or more partitions
      - Round robin. The first ready partition after the one served last by such a burst goes first.
-   * - A returned beat for a partition whose two-beat buffer in the distributor is full
-     - It waits, and every beat behind it waits too, list beats and beats for other partitions included, because data returns in order. A beat enters the buffer only in a cycle that starts with at most one beat in it, so a beat that arrives as the oldest one leaves waits one cycle. ``axi_rready`` is low in every cycle in which the read master holds two beats that it has not passed on, and high otherwise while the port is open.
+   * - A returned beat for a partition whose three-beat buffer in the distributor is full
+     - It waits, and every beat behind it waits too, list beats and beats for other partitions included, because data returns in order. A beat enters the buffer only in a cycle that starts with at most two beats in it, so a beat that arrives as the oldest one leaves waits one cycle. The buffer passes on half a beat a cycle while ``fill_ready`` is high, and two 2-beat bursts of its partition that come back to back enter it without a wait. ``axi_rready`` is low in every cycle in which the read master holds two beats that it has not passed on, and high otherwise while the port is open.
    * - A header to read for a partition whose header register is full
      - Headers are read in the order of their meshlets' first bursts, one at most every second cycle. The oldest waits until its partition's header register is free, which it is from the cycle after the register's descriptor word moves into the fill register, and headers behind it wait too. Beats are not held up by a waiting header until the meshlet's first beat reaches the front of its buffer.
    * - A list beat written into the ring, a header read from it and the walker's descriptor read
@@ -372,11 +372,11 @@ Scan
      - Shift enable. Hold it at 0 in functional operation.
    * - ``scan_in``
      - in
-     - 68
-     - Chain inputs: bits 19:0 for the top's own chains, then 12 for each partition from west to east.
+     - 72
+     - Chain inputs: bits 23:0 for the top's own chains, then 12 for each partition from west to east.
    * - ``scan_out``
      - out
-     - 68
+     - 72
      - Chain outputs, numbered as ``scan_in``.
 
 Scan flops are added after synthesis. In the RTL ``scan_out`` is 0.

@@ -48,7 +48,7 @@ The model checks that the count stays within 0 and the credit total, that every 
 Fill handshake model
 --------------------
 
-The fill model is also cycle based. It contains the distributor's free-context counts and its strict rotation, an in-order read channel with up to two meshlet reads outstanding, the distributor's buffer of two words and fill register for each partition, and in each partition the input register, a one-word skid, the registered ``fill_ready``, the contexts and the registered ``fill_release``. The model chooses in each cycle whether the walker offers a meshlet (of one or two words, with or without work to send), whether the read channel returns a word, which partitions lose their index-buffer port to the compactor, and which oldest full context finishes its streams.
+The fill model is also cycle based. It contains the distributor's free-context counts and its strict rotation, an in-order read channel with up to two meshlet reads outstanding, the distributor's buffer of three words and fill register for each partition, and in each partition the input register, a one-word skid, the registered ``fill_ready``, the contexts and the registered ``fill_release``. The model chooses in each cycle whether the walker offers a meshlet (of one or two words, with or without work to send), whether the read channel returns a word, which partitions lose their index-buffer port to the compactor, and which oldest full context finishes its streams.
 
 The model rests on these decisions.
 
@@ -141,4 +141,4 @@ What the models leave out
 * The stall runs use 10 and 12 credits (the threshold plus one word's eight triangles) to stay well under five minutes. They do not reach a raster stall with more credits outstanding, such as one that follows a long stretch of full-rate issue. The full-size runs cover full-rate issue but not late returns. An earlier form of the respin model with late returns at 24 credits ran for over seven minutes.
 * The credit model does not model the fill side's use of the index buffer. Reads and re-reads always win that port, and the fill model covers any pattern of lost write cycles.
 * The fill model has two partitions, not four. An earlier copy with three partitions had explored two million states after ten minutes without finishing.
-* The fill model has at most two reads outstanding (the design has 64) and sends each beat as one fill word, where the design sends two. It has no header contents, SRAM addressing, vertex-list buffer, configuration packets, resets, skipped entries or error responses. An error response ends as an empty meshlet does, which the model covers.
+* The fill model has at most two reads outstanding (the design has 64) and sends each beat as one fill word, where the design sends two. Its buffer holds three words, as the design's holds three beats, but with two reads outstanding the run explores the same 101,632 states as a copy with a buffer of two words, so the third word is not exercised here. The testbench's ``page_end`` run exercises it. It has no header contents, SRAM addressing, vertex-list buffer, configuration packets, resets, skipped entries or error responses. An error response ends as an empty meshlet does, which the model covers.

@@ -49,7 +49,7 @@ Top units
    * - ``mpa_distributor``
      - Counts each partition's free contexts and gives meshlets to the partitions in strict rotation, reserving a context before the meshlet's first read goes out.
    * - ``mpa_fill_buffer`` (one for each partition)
-     - Holds two beats and one header for its partition and drives the fill register that sits under the partition's south edge. It sends the header's two words ahead of the meshlet's first beat. It admits a beat only while it holds fewer than two at the start of the cycle, so ``fill_ready`` ends at its own output stage.
+     - Holds three beats and one header for its partition and drives the fill register that sits under the partition's south edge. It sends the header's two words ahead of the meshlet's first beat. It admits a beat only while it holds fewer than three at the start of the cycle, so ``fill_ready`` ends at its own output stage. Three beats take two of its partition's 2-beat bursts that come back to back, while it passes them on at half a beat a cycle, so the in-order return path does not wait on it.
    * - ``mpa_config_copy`` (one for each partition)
      - The partition's copy of the configuration register, under its south edge, which drives ``cfg_word``. It follows the command decoder's register one cycle later.
    * - ``mpa_reset_bridge`` (one for each clock)
@@ -159,11 +159,11 @@ A context holds one meshlet's header, cull mask, referenced-vertex mask and rema
 
 ``RESIDENT_CONTEXTS x 64 >= read latency + 120``
 
-This holds for four contexts at a fixed read latency. At 64 cycles of latency the rule asks for 3 contexts, and at the design point of 128 cycles for 4 (4 x 64 = 256 against 248). ``RESIDENT_CONTEXTS`` is therefore 4. With two contexts a partition delivers a meshlet about every (128 + 120) / 2 = 124 cycles, so the block gives one every 31 cycles.
+At 64 cycles of latency the rule asks for 3 contexts, and at the design point of 128 cycles for 4 (4 x 64 = 256 against 248). ``RESIDENT_CONTEXTS`` is therefore 4. With two contexts a partition delivers a meshlet about every (128 + 120) / 2 = 124 cycles, so the block gives one every 31 cycles.
 
-The testbench's sustained workload, run at fixed read latencies on the RTL of run 041, bears this out. With four contexts it gives 16.00 to 16.15 cycles a meshlet from 128 to 136 cycles of latency, within the goal of 16.25. Between 138 and 142 cycles the figure depends on how the latency falls against the rotation (16.72 at 138, 16.02 at 140), and from 142 to 170 cycles it lies between 16.46 and 18.05. With two contexts it gives 30.88 cycles a meshlet at 128 cycles of latency, 23.62 at 64 and 19.87 at 32.
+The testbench bears this out on the RTL of run 045 (``make context-rate``, which the testbench guide describes), in both revisions alike. With four contexts the sustained workload gives 16.00 cycles a meshlet at each read latency measured from 1 to 128 cycles (1, 8, 16, 32, 64, 96 and 128) and 16.06 at 136, within the goal of 16.25. Beyond the rule the figure depends on how the latency falls against the rotation (16.16 at 138, 16.02 at 140), and from 142 to 170 cycles it lies between 16.41 and 18.05. With two contexts the workload gives 30.88 cycles a meshlet at 128 cycles of latency, 23.62 at 64 and 19.87 at 32.
 
-With two contexts the rate at short read latency depends on how the meshlets fall against the rotation. From 1 to 8 cycles of latency it lies between 15.9 and 18.0 cycles a meshlet (the workload gives 16.19 at 1 cycle and 16.87 at 8), so two contexts do not hold the goal at any latency. The highest figure, 17.98 at every latency from 1 to 8 cycles, comes from a run that starts with a short mixed replay whose first reads return in 1 to 40 cycles, after which the rotation settles into a slower pattern for the rest of the run. Four contexts can also settle into it after such a start, though rarely. Of 1,536 such runs of 300 meshlets from 1 to 136 cycles of latency, 3 exceed 16.25 (16.91 at most, at 64 cycles), and so do 3 of 6 such runs of 1,000 meshlets (17.14 at most, at 64 cycles). With the latency fixed for the whole run, four contexts stay at or below 16.08 at every latency measured from 1 to 136 cycles, in both revisions. These figures come from ``make context-rate`` on the RTL of run 041, which the testbench guide describes.
+The same script runs further replays of 300 and 1,000 fully surviving meshlets, with lists that start at six places in a 4 KB page (among them entries 61 to 63, whose first list burst is 3 beats or fewer), behind a first replay of 0 to 7 random meshlets, and some with their first 10 to 80 reads returned in 1 to 40 cycles. With four contexts every such run stays between 15.85 and 16.14 cycles a meshlet at each latency measured from 1 to 136 cycles, whether the latency is fixed or drawn for each burst between 16 and 64, 64 and 128 or 100 and 128 cycles. With two contexts the rate at short latency depends on how the meshlets fall against the rotation. From 1 to 8 cycles of latency the workload gives 16.19 cycles a meshlet at 1 cycle and 16.28 to 16.87 from 2 to 8 cycles, and the other runs lie between 15.87 and 16.45, so two contexts hold the goal at 1 cycle of latency and miss it in the workload from 2 cycles on.
 
 Strict rotation
 ---------------
@@ -172,7 +172,7 @@ Meshlets that are not skipped go to the partitions in strict rotation. The n-th 
 
 The distributor reserves a context before any of the meshlet's reads go out. It counts each partition's free contexts, adding one on a release pulse and taking one on a reservation. When both meet in one cycle the count is unchanged, and a reservation uses the count from before the cycle.
 
-To keep the partitions fed while the walker reads the list, list reads are bursts of at most 8 beats and are interleaved with index and vertex-list reads. Index and vertex-list reads are 2-beat bursts, rotated among the partitions that are filling, so the read channel can run at one beat a cycle while each partition takes half a beat a cycle. At 128 cycles of latency and one beat a cycle, 64 bursts of 2 beats are in flight, which sets the read master's limit of 64 outstanding bursts.
+To keep the partitions fed while the walker reads the list, list reads are bursts of at most 8 beats and are interleaved with index and vertex-list reads. Index and vertex-list reads are 2-beat bursts, rotated among the partitions that are filling, so the read channel can run at one beat a cycle while each partition takes half a beat a cycle. The walker spaces each partition's bursts at that rate as it issues them, but data can come back closer together, behind a list burst or after reads that took longer, and a beat that waits for its fill buffer holds up every beat behind it. Each fill buffer therefore holds three beats, so that two of its partition's 2-beat bursts that come back to back enter it without a wait. The ``page_end`` run, whose list starts two entries before a page end, reads 16.00 cycles a meshlet this way, and 17.14 with buffers of two beats. At 128 cycles of latency and one beat a cycle, 64 bursts of 2 beats are in flight, which sets the read master's limit of 64 outstanding bursts.
 
 Throughput
 ----------
@@ -265,10 +265,10 @@ Scan uses the ASAP7 SDFH flop, which replaces each flop after synthesis. Chains 
      - 12
      - 6,000 flops
    * - Top
-     - 20
-     - 10,000 flops
+     - 24
+     - 12,000 flops
 
-The 68 bits of ``scan_in`` and ``scan_out`` carry the top's 20 chains and then 12 for each partition. A partition's ``fab_clk`` flops, almost all of them the 288 of the pass-through register, need a chain of their own, which leaves 11 chains, or 5,500 flops, for ``core_clk``. The partition's flop counts come from the first synthesis. The top holds about 9,200 scan flops, spares included, since each fill buffer keeps a header of 320 bits beside its two beats, which 16 chains could not take.
+The 72 bits of ``scan_in`` and ``scan_out`` carry the top's 24 chains and then 12 for each partition. A partition's ``fab_clk`` flops, almost all of them the 288 of the pass-through register, need a chain of their own, which leaves 11 chains, or 5,500 flops, for ``core_clk``. The partition's flop counts come from the first synthesis. The top holds about 11,200 scan flops, spares included, most of them in the four fill buffers, each of which keeps three beats of 512 bits and a header of 320 bits.
 
 Clock gates are ASAP7 ICG cells behind the ``mpa_clock_gate`` wrapper, with their test enable on ``scan_en`` so that every gated flop shifts.
 

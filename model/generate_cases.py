@@ -573,6 +573,27 @@ def full_references(case):
     case.replay(address, len(entries))
 
 
+def page_end_list(case):
+    rng = case.random
+    index_block = case.index_data(full_triangles(rng))
+    vertex_list = case.vertex_list(random_indices(rng, model.MAX_VERTICES))
+
+    # Start the list at entry 62 of its page, so that its first burst is 2
+    # beats and the later ones 8, and give every entry the same data
+    entries = []
+    for n in range(300):
+        entries.append(Entry(
+            mask=ALL_ONES,
+            index_address=case.alias(index_block),
+            vertex_address=case.alias(vertex_list),
+            triangle_count=model.MAX_TRIANGLES,
+            vertex_count=model.MAX_VERTICES,
+            meshlet_id=0x00E00000 + n,
+            draw_id=0xE1))
+    address = case.visible_list(entries, page_offset=62 * model.BEAT_BYTES)
+    case.replay(address, len(entries))
+
+
 CASES = (
     ("workload", workload, 11, 0, WINDOW_BYTES),
     ("random_culls", random_culls, 12, 0, WINDOW_BYTES),
@@ -588,6 +609,7 @@ CASES = (
     ("reset_credit", reset_credit, 22, 0, WINDOW_BYTES),
     ("culled_reads", culled_reads, 23, 0, WINDOW_BYTES),
     ("full_references", full_references, 24, 0, WINDOW_BYTES),
+    ("page_end_list", page_end_list, 25, 0, WINDOW_BYTES),
 )
 
 

@@ -34,7 +34,7 @@ package mpa_pkg;
 
   // Scan chains
   localparam int PARTITION_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 20;
+  localparam int TOP_SCAN_CHAINS = 24;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + PARTITIONS * PARTITION_SCAN_CHAINS;
 
   // Command opcodes

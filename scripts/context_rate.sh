@@ -34,7 +34,8 @@ echo "context_rate.sh: $(verilator --version)"
 rm -rf "$build"
 mkdir -p "$build/logs"
 
-# Write the cases: six placements of 300 fully surviving meshlets, each behind a replay of 0 to 7 random meshlets
+# Write the cases: six placements of 300 fully surviving meshlets, each behind a replay of 0 to 7 random meshlets.
+# Lists that start at entry 61, 62 or 63 of a 4 KB page begin with a list burst of 3, 2 or 1 beats.
 echo "context_rate.sh: writing the cases into $build/cases_base and $build/cases_respin"
 if ! python3 - "$project/model" "$build" > "$build/logs/cases.log" 2>&1 <<'EOF'
 import sys
@@ -47,7 +48,7 @@ import mpa_model as model
 build = Path(sys.argv[2])
 
 
-def case(name, seed, warm, meshlets):
+def case(name, seed, entry, warm, meshlets):
     built = generate_cases.Case(name, 100 + seed, 0, generate_cases.WINDOW_BYTES)
     rng = built.random
     if warm:
@@ -64,17 +65,17 @@ def case(name, seed, warm, meshlets):
             vertex_count=model.MAX_VERTICES,
             meshlet_id=0x00100000 + 17 * n,
             draw_id=0x0D000000 + n // 96))
-    built.replay(built.visible_list(entries, page_offset=0x40 * seed), len(entries))
+    built.replay(built.visible_list(entries, page_offset=model.BEAT_BYTES * entry), len(entries))
     return built
 
 
 for revision in ("base", "respin"):
     root = build / f"cases_{revision}"
-    for seed in range(1, 7):
+    for seed, entry in enumerate((1, 2, 31, 61, 62, 63), 1):
         for warm in range(8):
-            generate_cases.write_case(case(f"p{seed}_w{warm}", seed, warm, 300), root, revision)
-    for seed, warm in ((1, 2), (4, 1)):
-        generate_cases.write_case(case(f"long_p{seed}_w{warm}", seed, warm, 1000), root, revision)
+            generate_cases.write_case(case(f"p{seed}_w{warm}", seed, entry, warm, 300), root, revision)
+    for seed, entry, warm in ((1, 1, 2), (5, 62, 1)):
+        generate_cases.write_case(case(f"long_p{seed}_w{warm}", seed, entry, warm, 1000), root, revision)
 EOF
 then
   tail -n 20 "$build/logs/cases.log"
@@ -142,7 +143,8 @@ EOF
   done
 done
 
-# List the runs: latency, case, and the number of first bursts served at 1 to 40 cycles
+# List the runs: latency (a number, or a range LOW-HIGH drawn for each burst), case, and the number of first
+# bursts served at 1 to 40 cycles
 for revision in base respin; do
   for contexts in 2 4; do
     if [ "$contexts" = 2 ]; then
@@ -158,10 +160,23 @@ for revision in base respin; do
       done
       echo "$revision $contexts $latency workload 0"
     done
-    for first in 0 10 20; do
-      echo "$revision $contexts 64 long_p1_w2 $first"
-      echo "$revision $contexts 64 long_p4_w1 $first"
-      echo "$revision $contexts 4 long_p1_w2 $first"
+    if [ "$contexts" = 4 ]; then
+      for latency in $(seq 138 2 170); do
+        echo "$revision $contexts $latency workload 0"
+      done
+      for latency in 16-64 64-128 100-128; do
+        for case_dir in "$build/cases_$revision"/p*; do
+          for first in 0 20 40; do
+            echo "$revision $contexts $latency $(basename "$case_dir") $first"
+          done
+        done
+      done
+    fi
+    for latency in 4 16 64 128; do
+      for first in 0 10 20 40; do
+        echo "$revision $contexts $latency long_p1_w2 $first"
+        echo "$revision $contexts $latency long_p5_w1 $first"
+      done
     done
   done
 done > "$build/runs.txt"
@@ -176,7 +191,7 @@ cases="$build/cases_\$revision"
 log="$build/logs/\$revision.\$contexts.\$latency.\$case_name.\$first.log"
 status=0
 timeout 600 "$build/\${revision}_\$contexts/obj/pitta_mpa_tb" +test=workload +cases="\$cases" +case="\$case_name" \\
-  +revision="\$revision" +latency_min="\$latency" +latency_max="\$latency" +first_bursts="\$first" +skip=32 \\
+  +revision="\$revision" +latency_min="\${latency%-*}" +latency_max="\${latency#*-}" +first_bursts="\$first" +skip=32 \\
   > "\$log" 2>&1 || status=\$?
 figure=\$(sed -n 's/^FIGURE cycles_per_meshlet //p' "\$log")
 if [ "\$status" -ne 0 ] || ! grep -q '^BENCH PASS' "\$log" || [ -z "\$figure" ]; then
@@ -185,7 +200,7 @@ fi
 echo "\$revision \$contexts \$latency \$case_name \$first \$figure"
 EOF
 chmod +x "$build/run_one.sh"
-xargs -P "$jobs" -L 1 "$build/run_one.sh" < "$build/runs.txt" | sort -k1,1 -k2,2n -k3,3n -k4,4 -k5,5n \
+xargs -P "$jobs" -L 1 "$build/run_one.sh" < "$build/runs.txt" | sort -k1,1 -k2,2n -k3,3 -k4,4 -k5,5n \
   > "$build/results.txt"
 failed=$(awk '$6 == "FAIL"' "$build/results.txt" | wc -l)
 [ "$(wc -l < "$build/results.txt")" -eq "$(wc -l < "$build/runs.txt")" ] || fail "runs are missing from the results"
@@ -206,13 +221,15 @@ for line in open(sys.argv[1]):
     elif case_name.startswith("long"):
         start = f"1000 meshlets, first {first}"
     elif first == "0":
-        start = "fixed"
+        start = "all at the latency"
     else:
         start = "first 1-40"
-    groups[(revision, int(contexts), int(latency))][start].append(float(figure))
+    low, _, high = latency.partition("-")
+    groups[(revision, int(contexts), int(low), int(high or low))][start].append(float(figure))
 
 print(f"{'revision':<9}{'contexts':>9}{'latency':>8}  {'start':<22}{'runs':>5}{'lowest':>8}{'highest':>8}{'above ' + str(goal):>12}")
-for (revision, contexts, latency), starts in sorted(groups.items()):
+for (revision, contexts, low, high), starts in sorted(groups.items()):
+    latency = str(low) if low == high else f"{low}-{high}"
     for start, figures in sorted(starts.items()):
         above = sum(figure > goal for figure in figures)
         print(f"{revision:<9}{contexts:>9}{latency:>8}  {start:<22}{len(figures):>5}"

@@ -12,6 +12,7 @@ module pitta_mpa_tb;
   localparam logic [6:0] HELD_ATTRIBUTES = 7'h6B;
   localparam longint LAUNCH_QUIET = 64;
   localparam real READ_RATE_LIMIT = 13.6;
+  localparam real REPLAY_RATE_GOAL = 16.25;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -61,8 +62,8 @@ module pitta_mpa_tb;
   logic [287:0] fab_in;
   logic [287:0] fab_out;
   logic         scan_en = 1'b0;
-  logic [67:0]  scan_in = '0;
-  logic [67:0]  scan_out;
+  logic [71:0]  scan_in = '0;
+  logic [71:0]  scan_out;
 
   // Model status
   logic [6:0]  attributes;
@@ -1229,13 +1230,23 @@ module pitta_mpa_tb;
     if (passthrough_checked == 0) begin
       fail("no pass-through beat was checked");
     end
-    if (test_name == "workload") begin
+    if (test_name == "workload" || test_name == "page_end") begin
       if (meshlets_measured < 16) begin
         fail($sformatf("only %0d meshlets past the first 16 to measure", meshlets_measured));
       end
+      per_meshlet = real'(measure_end - measure_start) / real'(meshlets_measured);
       $display("steady state: %0d meshlets in %0d cycles after the first 16", meshlets_measured,
                measure_end - measure_start);
-      $display("FIGURE cycles_per_meshlet %0.2f", real'(measure_end - measure_start) / real'(meshlets_measured));
+    end
+    if (test_name == "workload") begin
+      $display("FIGURE cycles_per_meshlet %0.2f", per_meshlet);
+    end
+    if (test_name == "page_end") begin
+      $display("FIGURE page_end_cycles_per_meshlet %0.2f", per_meshlet);
+      if (per_meshlet > REPLAY_RATE_GOAL) begin
+        fail($sformatf("%0.2f cycles a meshlet with the list starting near a page end, above the goal of %0.2f",
+                       per_meshlet, REPLAY_RATE_GOAL));
+      end
     end
     if (test_name == "read_rate") begin
       if (!replay_seen || !probe_applied || counts[10] == 0) begin
@@ -1280,6 +1291,14 @@ module pitta_mpa_tb;
       "workload", "config_between": begin
         latency_low = 128;
         latency_high = 128;
+        arready_pct = 100;
+        rvalid_pct = 100;
+        vtx_ready_pct = 100;
+        slowdown = 1;
+      end
+      "page_end": begin
+        latency_low = 16;
+        latency_high = 16;
         arready_pct = 100;
         rvalid_pct = 100;
         vtx_ready_pct = 100;

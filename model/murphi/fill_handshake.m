@@ -5,7 +5,7 @@ const
   CONTEXTS: 2;
   MESHLET_WORDS: 2;
   OUTSTANDING: 2;
-  BUFFER_WORDS: 2;
+  BUFFER_WORDS: 3;
   -- Input register and skid inside the partition
   INPUT_WORDS: 2;
 

@@ -33,7 +33,12 @@ module mpa_fill_buffer
   output logic                 empty
 );
 
-  localparam int ENTRIES = 2;
+  // Three beats let one partition take two 2-beat bursts that come back to
+  // back at one beat a cycle, while it passes them on at half a beat a cycle,
+  // so that the in-order return path does not wait on this buffer.
+  localparam int ENTRIES = 3;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
 
   logic [ENTRIES-1:0]                entry_clk;
   logic [ENTRIES-1:0][BEAT_BITS-1:0] entry_data;
@@ -41,9 +46,10 @@ module mpa_fill_buffer
   logic [ENTRIES-1:0]                entry_error;
   logic [ENTRIES-1:0]                entry_last;
   logic [ENTRIES-1:0]                entry_first;
-  logic                              write_index;
-  logic                              read_index;
-  logic [1:0]                        count;
+  logic [INDEX_BITS-1:0]             write_index;
+  logic [INDEX_BITS-1:0]             read_index;
+  logic [COUNT_BITS-1:0]             count;
+  logic                              full;
   logic                              upper_half;
   logic                              header_clk;
   logic                              header_valid;
@@ -57,7 +63,12 @@ module mpa_fill_buffer
   logic                              take_beat;
   logic                              take;
   logic                              pop;
-  logic [5:0]                        word_select;
+  logic [ENTRIES-1:0]                lower_select;
+  logic [ENTRIES-1:0]                upper_select;
+  logic                              mask_select;
+  logic                              descriptor_select;
+  logic [FILL_BITS-1:0]              entry_word;
+  logic [ENTRIES-1:0][FILL_BITS-1:0] entry_terms;
   logic [FILL_BITS-1:0]              next_word;
   logic                              fill_clk;
 
@@ -65,7 +76,7 @@ module mpa_fill_buffer
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     mpa_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push & (write_index == 1'(i))),
+      .enable      (push & (write_index == INDEX_BITS'(i))),
       .scan_enable (scan_enable),
       .gated_clk   (entry_clk[i])
     );
@@ -107,29 +118,33 @@ module mpa_fill_buffer
   // Send the header's two words ahead of its meshlet's first beat, then each
   // beat as two fill words, bits 255:0 first. Room for a beat counts only the
   // entries held at the start of the cycle, so that fill_ready stops at this
-  // buffer's output stage.
+  // buffer's output stage. The full flag keeps that room in a register of its
+  // own, so that it leaves for the return path straight from a flop.
   assign fill_load = !fill_valid | fill_ready;
   assign header_next = (count != '0) & entry_first[read_index] & !upper_half & !header_sent;
   assign take_header = fill_load & header_next & header_valid;
   assign take_beat = fill_load & (count != '0) & !header_next;
   assign take = take_header | take_beat;
   assign pop = take_beat & upper_half;
-  assign space = count != 2'(ENTRIES);
+  assign space = !full;
   assign header_room = !header_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_index <= 1'b0;
-      read_index <= 1'b0;
+      write_index <= '0;
+      read_index <= '0;
       count <= '0;
       upper_half <= 1'b0;
+      full <= 1'b0;
       header_valid <= 1'b0;
       header_upper <= 1'b0;
       header_sent <= 1'b0;
     end else begin
-      if (push) write_index <= !write_index;
-      if (pop) read_index <= !read_index;
-      count <= count + {1'b0, push} - {1'b0, pop};
+      if (push) write_index <= (write_index == INDEX_BITS'(ENTRIES - 1)) ? '0 : write_index + 1'b1;
+      if (pop) read_index <= (read_index == INDEX_BITS'(ENTRIES - 1)) ? '0 : read_index + 1'b1;
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      if (push && !pop) full <= count == COUNT_BITS'(ENTRIES - 1);
+      else if (pop && !push) full <= 1'b0;
       if (take_beat) upper_half <= !upper_half;
       if (header_push) header_valid <= 1'b1;
       else if (take_header && header_upper) header_valid <= 1'b0;
@@ -158,19 +173,26 @@ module mpa_fill_buffer
   end
 
   // Select the next word with one-hot terms
-  assign word_select[0] = !header_next & !read_index & !upper_half;
-  assign word_select[1] = !header_next & !read_index & upper_half;
-  assign word_select[2] = !header_next & read_index & !upper_half;
-  assign word_select[3] = !header_next & read_index & upper_half;
-  assign word_select[4] = header_next & !header_upper;
-  assign word_select[5] = header_next & header_upper;
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_select
+    assign lower_select[i] = !header_next & (read_index == INDEX_BITS'(i)) & !upper_half;
+    assign upper_select[i] = !header_next & (read_index == INDEX_BITS'(i)) & upper_half;
+    assign entry_terms[i] = ({FILL_BITS{lower_select[i]}} & entry_data[i][FILL_BITS-1:0])
+                          | ({FILL_BITS{upper_select[i]}} & entry_data[i][BEAT_BITS-1:FILL_BITS]);
+  end
 
-  assign next_word = ({FILL_BITS{word_select[0]}} & entry_data[0][FILL_BITS-1:0])
-                   | ({FILL_BITS{word_select[1]}} & entry_data[0][BEAT_BITS-1:FILL_BITS])
-                   | ({FILL_BITS{word_select[2]}} & entry_data[1][FILL_BITS-1:0])
-                   | ({FILL_BITS{word_select[3]}} & entry_data[1][BEAT_BITS-1:FILL_BITS])
-                   | ({FILL_BITS{word_select[4]}} & FILL_BITS'(header_mask_q))
-                   | ({FILL_BITS{word_select[5]}} & FILL_BITS'(header_descriptor_q));
+  assign mask_select = header_next & !header_upper;
+  assign descriptor_select = header_next & header_upper;
+
+  always_comb begin
+    entry_word = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_word = entry_word | entry_terms[i];
+    end
+  end
+
+  assign next_word = entry_word
+                   | ({FILL_BITS{mask_select}} & FILL_BITS'(header_mask_q))
+                   | ({FILL_BITS{descriptor_select}} & FILL_BITS'(header_descriptor_q));
 
   mpa_clock_gate u_fill_gate (
     .clk         (clk),
@@ -189,6 +211,7 @@ module mpa_fill_buffer
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!push || space) else $error("mpa_fill_buffer: push into a full buffer");
+      assert (full == (count == COUNT_BITS'(ENTRIES))) else $error("mpa_fill_buffer: full flag out of step with the count");
       assert (!header_push || header_room) else $error("mpa_fill_buffer: header into a full header register");
     end
   end

@@ -8,7 +8,7 @@ import sys
 
 PARTITION = "mpa_partition"
 PARTITION_CHAINS = 12
-TOP_CHAINS = 20
+TOP_CHAINS = 24
 FAB_CHAIN = 11
 
 BUFFER = re.compile(r"^(BUF|HB\d)")

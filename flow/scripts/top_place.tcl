@@ -155,7 +155,15 @@ if {$width > 0} {
 }
 
 # Place globally
-global_placement -routability_driven -density $::env(PLACE_DENSITY)
+#
+# Timing-driven, so that the nets of critical paths weigh more. Each fill
+# buffer's beat entries take the 512-bit beat bus from the read master at the
+# centre, and their 256-bit fill word runs to the fill register under the
+# partition's pins. Wire length alone puts the entries by the read master,
+# which leaves the long wire on the fill word's path, the one with logic on it.
+# The placer's own repair is only for weighing: it keeps no buffer, since the
+# chains are joined to the ports below by their nets.
+global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 report_stage_timing global_placement
 write_stage 4_1_global_place.odb

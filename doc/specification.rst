@@ -161,7 +161,7 @@ A context holds one meshlet's header, cull mask, referenced-vertex mask and rema
 
 At 64 cycles of latency the rule asks for 3 contexts, and at the design point of 128 cycles for 4 (4 x 64 = 256 against 248). ``RESIDENT_CONTEXTS`` is therefore 4. With two contexts a partition delivers a meshlet about every (128 + 120) / 2 = 124 cycles, so the block gives one every 31 cycles.
 
-The testbench bears this out on the RTL of run 045 (``make context-rate``, which the testbench guide describes), in both revisions alike. With four contexts the sustained workload gives 16.00 cycles a meshlet at each read latency measured from 1 to 128 cycles (1, 8, 16, 32, 64, 96 and 128) and 16.06 at 136, within the goal of 16.25. Beyond the rule the figure depends on how the latency falls against the rotation (16.16 at 138, 16.02 at 140), and from 142 to 170 cycles it lies between 16.41 and 18.05. With two contexts the workload gives 30.88 cycles a meshlet at 128 cycles of latency, 23.62 at 64 and 19.87 at 32.
+The testbench bears this out on the RTL of run 045 (``make context-rate``, which the testbench guide describes), in both revisions alike. With four contexts the sustained workload gives 16.00 cycles a meshlet at each read latency measured from 1 to 128 cycles (1, 8, 16, 32, 64, 96 and 128) and 16.06 at 136, within the goal of 16.25. Beyond the rule the figure depends on how the latency falls against the rotation (16.14 at 138, 16.01 at 140), and from 142 to 170 cycles it lies between 16.41 and 18.05. With two contexts the workload gives 30.88 cycles a meshlet at 128 cycles of latency, 23.62 at 64 and 19.87 at 32.
 
 The same script runs further replays of 300 and 1,000 fully surviving meshlets, with lists that start at six places in a 4 KB page (among them entries 61 to 63, whose first list burst is 3 beats or fewer), behind a first replay of 0 to 7 random meshlets, and some with their first 10 to 80 reads returned in 1 to 40 cycles. With four contexts every such run stays between 15.85 and 16.14 cycles a meshlet at each latency measured from 1 to 136 cycles, whether the latency is fixed or drawn for each burst between 16 and 64, 64 and 128 or 100 and 128 cycles. With two contexts the rate at short latency depends on how the meshlets fall against the rotation. From 1 to 8 cycles of latency the workload gives 16.19 cycles a meshlet at 1 cycle and 16.28 to 16.87 from 2 to 8 cycles, and the other runs lie between 15.87 and 16.45, so two contexts hold the goal at 1 cycle of latency and miss it in the workload from 2 cycles on.
 

@@ -39,7 +39,7 @@ Run this from the top of the repository:
 
    scripts/respin_rtl.sh
 
-The script copies ``rtl/``, ``tb/``, ``tests/`` and ``design.json`` into ``build/respin/tree/`` and applies the patch there. It then writes the respin's expected streams into the copy with ``python3 model/generate_cases.py --revision respin``, builds the top-level testbench with Verilator, and runs every bench run that ``design.json`` lists with ``+revision=respin +credit_latency=6``. Give test names as arguments to run only those runs (for example ``scripts/respin_rtl.sh workload config_between credit_starve``). The clock-gate cell is modelled by ``tests/fourstate/icg_model.v``. Logs are written to ``build/respin/logs/``.
+The script copies ``rtl/``, ``tb/``, ``tests/`` and ``design.json`` into ``build/respin/tree/`` and applies the patch there. It then writes the respin's expected streams into the copy with ``python3 model/generate_cases.py --revision respin``, builds the top-level testbench with Verilator, and runs every bench run that ``design.json`` lists with ``+revision=respin +credit_latency=6``. Give test names as arguments to run only those runs (for example ``scripts/respin_rtl.sh workload config_between short_empty``). The clock-gate cell is modelled by ``tests/fourstate/icg_model.v``. Logs are written to ``build/respin/logs/``.
 
 The script stops with a non-zero status when a tool or file is missing, when the patch does not apply, or when a run fails. It also fails when the workload prints more than 16.25 cycles per meshlet.
 
@@ -51,10 +51,10 @@ The runs that show the respin are these:
    * - Run
      - What it shows in the respin
    * - ``workload``
-     - Sustained throughput with the 6-cycle credit return. It printed ``FIGURE cycles_per_meshlet 16.05`` (goal at most 16.25).
+     - Sustained throughput with the 6-cycle credit return. On the RTL of commit ab5da17 it printed ``FIGURE cycles_per_meshlet 16.00`` (goal at most 16.25).
    * - ``config_between``
      - The replay-all bit is set while the block is idle, so the third replay keeps every triangle. The fourth replay runs with the bit clear and is culled again.
-   * - ``credit_starve``
+   * - ``credit_starve`` (the last step of the ``short_empty`` run)
      - Compaction under credit stalls. The testbench fails a triangle issued while fewer than 4 credits remain, and the compactor's 7-cycle assertion is on.
 
 Physical ECO

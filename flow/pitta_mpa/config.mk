@@ -74,6 +74,12 @@ export PLACE_DENSITY = 0.55
 export FILL_FENCE_WIDTH = 40.0
 export FILL_FENCE_DENSITY = 0.5
 
+# Fill buffer entry fences by the SRAMs: 40 um wide, at half density, 8 um
+# from the SRAM and below the fill fences
+export ENTRY_FENCE_WIDTH = 40.0
+export ENTRY_FENCE_DENSITY = 0.5
+export ENTRY_FENCE_GAP = 8.0
+
 # List walker fence between the mask and low descriptor SRAMs, left out
 # (width 0): at the clock tree stage of run 038, a fence 30 um wide from
 # 20 um up gave setup -118.7 ps (TNS -8593 ps) at the slow corner, and from

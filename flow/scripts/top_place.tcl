@@ -83,6 +83,18 @@ proc fence_instances {name insts centre_x y1 width height} {
   stage_fail "no room for the fence $name"
 }
 
+# Centre in x of a partition's fill pins in um
+proc fill_pins_centre {partition} {
+  set xs {}
+  foreach iterm [$partition getITerms] {
+    if {[string match fill_* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+  return [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+}
+
 # Fence each fill register under its partition's fill pins
 #
 # A fill buffer's fill registers drive 256 data pins of its partition every
@@ -103,20 +115,42 @@ proc fence_instances {name insts centre_x y1 width height} {
 set partitions [lmap index {0 1 2 3} {$block findInst u_partition$index}]
 set row_bottom [ord::dbu_to_microns [[[lindex $partitions 0] getBBox] yMin]]
 foreach partition $partitions index {0 1 2 3} {
-  set xs {}
-  foreach iterm [$partition getITerms] {
-    if {[string match fill_* [[$iterm getMTerm] getName]]} {
-      set box [$iterm getBBox]
-      lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    }
-  }
-  set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set centre [fill_pins_centre $partition]
   set pattern [format {^(u_distributor\.g_partition\\?\[%d\\?\]\.u_fill_buffer\.(fill_|u_fill_gate)|u_core_reset_bridge\.g_copy\\?\[%d\\?\]\.u_copy/|g_config\\?\[%d\\?\]\.u_config_copy/)} \
     $index $index $index]
   set insts [lmap inst [$block getInsts] {expr {[regexp $pattern [$inst getName]] ? $inst : [continue]}}]
   set area [instance_area $insts]
   set height [expr {ceil($area / $::env(FILL_FENCE_DENSITY) / $::env(FILL_FENCE_WIDTH) / 0.27) * 0.27}]
   fence_instances fill_fence_$index $insts $centre [expr {$row_bottom - 1.08 - $height}] $::env(FILL_FENCE_WIDTH) $height
+}
+
+# Fence each fill buffer's beat entries and header register by its side of the SRAMs
+#
+# The read master stands between the mask SRAM and the low descriptor SRAM,
+# which take the lower layers over most of the strip's height. Left to the
+# placer, each buffer's three beat entries spread across an SRAM's span, so
+# that the beat bus and the fill words both crossed it, and global routing
+# overflowed in the SRAMs' columns (12,052 after three iterations on a placed
+# database). Here the entries of the two west partitions stand west of the
+# mask SRAM and those of the two east partitions east of the low descriptor
+# SRAM, so that the beat bus crosses each SRAM's column once (2,198). The box
+# of the partition nearer the SRAMs stands ENTRY_FENCE_GAP from the SRAM, and
+# the other midway between that box and its own partition's fill pins, which
+# splits the wire between the beat bus and the fill words. Each box ends
+# ENTRY_FENCE_GAP below the fill fences, and the word select stays free.
+set width $::env(ENTRY_FENCE_WIDTH)
+set gap $::env(ENTRY_FENCE_GAP)
+set west_sram [ord::dbu_to_microns [[[$block findInst u_entry_buffer.u_mask_ram.u_ram] getBBox] xMin]]
+set east_sram [ord::dbu_to_microns [[[$block findInst u_entry_buffer.u_descriptor_low_ram.u_ram] getBBox] xMax]]
+set inner_west [expr {$west_sram - $gap - $width / 2.0}]
+set inner_east [expr {$east_sram + $gap + $width / 2.0}]
+set centres [list [expr {([fill_pins_centre [lindex $partitions 0]] + $inner_west) / 2.0}] $inner_west $inner_east \
+  [expr {([fill_pins_centre [lindex $partitions 3]] + $inner_east) / 2.0}]]
+foreach index {0 1 2 3} centre $centres {
+  set pattern [format {^u_distributor\.g_partition\\?\[%d\\?\]\.u_fill_buffer\.(g_entry|header_|u_header_gate)} $index]
+  set insts [lmap inst [$block getInsts] {expr {[regexp $pattern [$inst getName]] ? $inst : [continue]}}]
+  set height [expr {ceil([instance_area $insts] / $::env(ENTRY_FENCE_DENSITY) / $width / 0.27) * 0.27}]
+  fence_instances entry_fence_$index $insts $centre [expr {$row_bottom - 1.08 - $gap - $height}] $width $height
 }
 
 # Fence the fabric reset bridge beside its tree

@@ -1,7 +1,7 @@
 name,figure,value
 mpa_partition,bench_cycles_per_meshlet,16
 mpa_partition,bench_read_beats_per_cycle,0.992
-mpa_partition,bench_read_cycles_per_meshlet,13.11
+mpa_partition,bench_read_cycles_per_meshlet,13.1
 mpa_partition,cell_area_um2,4262.7
 mpa_partition,core_area_um2,13145.3
 mpa_partition,die_area_um2,14192.8
@@ -16,7 +16,7 @@ mpa_partition,timed_endpoints,23330
 mpa_partition,wire_length_um,338722
 mpa_partition-respin,bench_cycles_per_meshlet,16
 mpa_partition-respin,bench_read_beats_per_cycle,0.992
-mpa_partition-respin,bench_read_cycles_per_meshlet,13.11
+mpa_partition-respin,bench_read_cycles_per_meshlet,13.1
 mpa_partition-respin,cell_area_um2,4262.7
 mpa_partition-respin,core_area_um2,13145.3
 mpa_partition-respin,die_area_um2,14192.8

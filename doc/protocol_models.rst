@@ -62,7 +62,7 @@ Every message that a state does not expect is an error. The partition checks tha
 Results
 -------
 
-All five runs pass. These figures are from one run of ``make model`` with two threads, which took about two and a half minutes. Times vary with the machine's load.
+All five runs pass. These figures are from one run of ``make model`` with two threads at commit 0bfca80, with the fill model's buffer at three words, beside a detailed route on the same machine. Times vary with the machine's load.
 
 .. list-table::
    :header-rows: 1
@@ -73,23 +73,23 @@ All five runs pass. These figures are from one run of ``make model`` with two th
      - Result
    * - ``credit_loop_base``
      - 235,386
-     - 4 s
+     - 2 s
      - No error found.
    * - ``credit_loop_respin``
      - 706,158
-     - 13 s
+     - 9 s
      - No error found.
    * - ``credit_loop_base_stall``
      - 806,576
-     - 19 s
+     - 16 s
      - No error found.
    * - ``credit_loop_respin_stall``
      - 1,628,404
-     - 44 s
+     - 33 s
      - No error found.
    * - ``fill_handshake``
      - 101,632
-     - 46 s
+     - 31 s
      - No error found.
 
 The verifier's final lines for the largest run were::
@@ -100,7 +100,7 @@ The verifier's final lines for the largest run were::
 
    State Space Explored:
 
-           1628404 states, 8694668 rules fired in 44s.
+           1628404 states, 8694668 rules fired in 33s.
 
 Counterexamples
 ~~~~~~~~~~~~~~~

@@ -80,14 +80,15 @@ export ENTRY_FENCE_WIDTH = 40.0
 export ENTRY_FENCE_DENSITY = 0.5
 export ENTRY_FENCE_GAP = 8.0
 
-# List walker fence between the mask and low descriptor SRAMs, left out
-# (width 0): at the clock tree stage of run 038, a fence 30 um wide from
-# 20 um up gave setup -118.7 ps (TNS -8593 ps) at the slow corner, and from
-# 45 um up -53.0 ps (TNS -427 ps), against -24.2 ps (TNS -72 ps) without
-# it, on the paths from the partitions' fill_ready to the fill buffers'
-# clock gates, which the fence pushed apart.
-export WALKER_FENCE_WIDTH = 0
-export WALKER_FENCE_Y = 20.0
+# List walker fence between the mask and low descriptor SRAMs, 30 um wide
+# from 45 um up. At the clock tree stage of run 038 such a fence gave setup
+# -53.0 ps (TNS -427 ps) at the slow corner, against -24.2 ps (TNS -72 ps)
+# without it (and -118.7 ps from 20 um up), on the paths from the
+# partitions' fill_ready to the fill buffers' clock gates, which the RTL no
+# longer has. Without it, run 045's placement put the walker's centre at
+# x 167 um, west of both SRAMs whose pins face it.
+export WALKER_FENCE_WIDTH = 30.0
+export WALKER_FENCE_Y = 45.0
 export SPARE_GRID = 30.0
 export SPARE_NORTH_PITCH = 45.0
 export SPARE_REACH = 25.0

@@ -213,6 +213,27 @@ set logic_area [instance_area [lmap inst [standard_cells] {
 set centres [insert_top_spare_groups $partitions $::env(SPARE_GRID) $::env(SPARE_NORTH_PITCH) $::env(SPARE_REACH) \
   core_clk scan_en $flavour]
 global_connect
+
+# A spare cell that the grid puts inside a fence joins the fence's group, so
+# that legalization keeps it where the grid wants it. Left out of the group,
+# legalization moved the spare groups out of the entry fences, and a row point
+# by the second fence lay 27.3 um from the nearest group (check_floorplan,
+# 'spare reach', at most 25 um).
+set joined 0
+foreach region [$block getRegions] {
+  set group [lindex [$region getGroups] 0]
+  foreach box [$region getBoundaries] {
+    foreach inst [$block getInsts] {
+      if {![string match spare_* [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+}
+puts "spares: $joined spare cells inside fences joined them"
 protect_spares
 set spare_cells [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]
 set spare_share [expr {100.0 * [instance_area $spare_cells] / $logic_area}]

@@ -65,15 +65,35 @@ Three placements were made before the one this run keeps:
 
 The fences went into the stage (commit ``a194ea8``, ``ENTRY_FENCE_*``): the inner boxes 8 um from their SRAM, the outer boxes midway between the inner box and their partition's fill pins, each 8 um below the fill fences.
 
-Placement with the entry fences::
+Placement with the entry fences (commit ``a194ea8``)::
+
+    timing detailed_placement core_clk: worst slack -0.2 ps, TNS -0.2 ps, 1 failing endpoints
+    cells: 47622, 7342.6 um2, 1372 spares (204.3 um2), SLVT 7.5%
+
+Its clock tree stage read setup +11.8 ps and hold -2.4 ps (169 electrical violations, nearly all on the split entry clock gates' enable nets), and its global route had no overflow after 21 extra iterations, setup -3.5 ps on one endpoint (a core reset bridge copy's ``port_open`` from ``core_rst_n``) and hold +5.4 ps. ``make check-floorplan-top`` on its placement then failed twice::
+
+    FAIL SRAM pins face walker        2 facing away                      toward u_list_walker.* (x 167 um)
+    FAIL spare reach                  27.3 um at 244, 94                 at most 25 um
+
+The walker, left to the placer since run 038, stood west of the mask and high descriptor SRAMs, whose pins face east (run 044's walker centre was at x 327 um). Legalization had moved the spare groups that the grid put inside the entry fences out of them. Every other item passed, the 72 scan chains of at most 469 flops among them. The detailed route started on that global route was stopped in its first iteration, and commit ``d850a2c`` made two changes to the placement stage:
+
+* a spare cell that the grid puts inside a fence joins the fence's group, so that legalization keeps it there (98 spare cells);
+* the walker fence is back (30 um wide, from 45 um up, between the mask and low descriptor SRAMs). Run 038 had left it out for its cost on the paths from ``fill_ready`` to the fill buffers' clock gates, which the RTL no longer has.
+
+Placement kept by this run::
 
     fence: entry_fence_0, 1875 instances in 129.7 to 169.7 by 51.7 to 86.0 um
     fence: entry_fence_1, 1875 instances in 224.6 to 264.6 by 51.7 to 86.0 um
     fence: entry_fence_2, 1875 instances in 385.9 to 425.9 by 51.7 to 86.0 um
     fence: entry_fence_3, 1875 instances in 452.7 to 492.7 by 51.7 to 86.0 um
-    timing detailed_placement core_clk: worst slack -0.2 ps, TNS -0.2 ps, 1 failing endpoints
-    timing detailed_placement fab_clk: worst slack 88.8 ps, TNS 0.0 ps, 0 failing endpoints
-    cells: 47622, 7342.6 um2, 1372 spares (204.3 um2), SLVT 7.5%
+    fence: walker_fence, 611 instances in 310.2 to 340.2 by 45.0 to 59.9 um
+    spares: 98 spare cells inside fences joined them
+    scan: 11252 top flops in 24 chains of up to 469
+    timing detailed_placement core_clk: worst slack 37.7 ps, TNS 0.0 ps, 0 failing endpoints
+    timing detailed_placement fab_clk: worst slack 88.5 ps, TNS 0.0 ps, 0 failing endpoints
+    cells: 47648, 7371.8 um2, 1372 spares (204.3 um2), SLVT 7.5%
+
+``make check-floorplan-top`` on it: PASS ('SRAM pins face walker' toward the walker at x 325 um, 'spare reach' 23.6 um, 72 scan chains stitched, each at most 500 flops on one clock).
 
 Clock tree
 ----------
@@ -81,12 +101,12 @@ Clock tree
 ::
 
     clock tree: 172 clock gate copies
-    slack cts slow: setup 11.8 ps (TNS 0.0), hold 7.3 ps (TNS 0.0)
-    slack cts fast: setup 175.2 ps (TNS 0.0), hold -2.4 ps (TNS -4.6)
-    electrical cts: 169 slew, capacitance or fanout violations
-    cells: 54221, 8175.9 um2
+    slack cts slow: setup 13.9 ps (TNS 0.0), hold 11.6 ps (TNS 0.0)
+    slack cts fast: setup 185.0 ps (TNS 0.0), hold -17.6 ps (TNS -78.6)
+    electrical cts: 170 slew, capacitance or fanout violations
+    cells: 53256, 8134.1 um2
 
-The 169 electrical violations (68 in run 044) are mostly the enable nets of the split entry and header clock gates; the global route stage's repair rounds take them and the hold miss.
+The 170 electrical violations (68 in run 044) are nearly all on the enable nets of the split entry and header clock gates (up to 603 ps of slew), which the three-beat entries multiply; the global route stage's repair rounds take them and the hold misses.
 
 Global route
 ------------
@@ -94,15 +114,16 @@ Global route
 ::
 
     [INFO GRT-0096] Final congestion report:
-    Total         10513418       1431923           13.62%             0 /  0 /  0
-    slack routed slow: setup -184.7 ps (TNS -11441.2), hold -102.8 ps (TNS -162.7)
-    slack rebalanced slow: setup -179.2 ps (TNS -9761.0), hold -93.2 ps (TNS -150.5)
-    slack global_route slow: setup -3.5 ps (TNS -3.5), hold 8.5 ps (TNS 0.0)
-    slack global_route fast: setup 134.8 ps (TNS 0.0), hold 5.4 ps (TNS 0.0)
-    timing global_route fab_clk: worst slack 78.0 ps, TNS 0.0 ps, 0 failing endpoints
-    electrical global_route: 65 slew, capacitance or fanout violations
-    cells: 55030, 8265.9 um2
+    Total         10513147       1466711           13.95%             0 /  0 /  0
+    slack routed slow: setup -59.1 ps (TNS -3026.8), hold 2.1 ps (TNS 0.0)
+    slack rebalanced slow: setup -117.1 ps (TNS -4322.7), hold 0.6 ps (TNS 0.0)
+    slack rebalanced fast: setup -91.8 ps (TNS -164.3), hold -14.9 ps (TNS -1471.6)
+    slack global_route slow: setup 10.3 ps (TNS 0.0), hold 10.7 ps (TNS 0.0)
+    slack global_route fast: setup 147.9 ps (TNS 0.0), hold -0.3 ps (TNS -0.3)
+    timing global_route fab_clk: worst slack 78.4 ps, TNS 0.0 ps, 0 failing endpoints
+    electrical global_route: 0 slew, capacitance or fanout violations
+    cells: 54468, 8251.7 um2
 
-No overflow after 21 extra iterations (run 044: 25), 13.6% of the routing resources used, M6 the fullest at 22.5%; 1,776 s for the stage on 8 threads. The one failing endpoint is the fourth core reset bridge copy's ``port_open`` register from ``core_rst_n`` (-3.5 ps). The 65 electrical violations are scan enable pins of fill buffer entries, header registers and four spare flops (up to 683 ps of slew), which the fix stage after the rounds repairs with ``scan_en`` free, and one clock leaf buffer's input (441 ps). The detailed route and the routed rounds were started from this database (``make final-top NUM_CORES=14``).
+No overflow after 20 extra iterations (run 044: 25), 14.0% of the routing resources used, M6 the fullest at 22.5%; 1,833 s for the stage on 10 threads. The worst setup path is partition 1's ``read_index`` through the word select into ``fill_data`` (+10.3 ps). One hold endpoint reads -0.3 ps at the fast corner, which the routed rounds repair on extracted parasitics. The detailed route, the rounds, the fix and port skew stages and the final stage were started from this database with ``make final-top NUM_CORES=14``.
 
-``doc/images/top_placed.png`` is this run's global route database with run 041's partition in its four places (``scripts/placement_picture.py``, 1,200 pixels wide). The four entry fences stand below the partitions, two on each side of the SRAMs, with each buffer's word select between its fence and its fill register.
+``doc/images/top_placed.png`` is this run's global route database with run 041's partition in its four places (``scripts/placement_picture.py``, 1,200 pixels wide): the four entry fences stand below the partitions, two on each side of the SRAMs, and the walker, read master and return path between the SRAMs.

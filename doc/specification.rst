@@ -310,7 +310,7 @@ The die is a rectangle of about 3.5:1 (3.44:1 as built). The four partitions sta
 
 The sizes fit as follows with the estimates. The row is 4 x 150 + 3 x 6 + 2 x 5 = 628 um wide, within the die's 630 um, and the die is 82 + 2.7 + 92 = 176.7 um high, within 180 um. With the measured partition of 155.52 x 91.26 um, the row would be 4 x 155.52 + 3 x 6 + 2 x 5 = 650.1 um wide and the die 91.26 + 2.7 + 92 = 186.0 um high. The top then puts each partition's origin on a grid of 0.432 um in x (8 sites, 9 M5 tracks) and 8.64 um in y (32 rows), so that the partition's pins lie on the top's tracks and its edges on the top's rows. The end strips become 5.184 um, the partition pitch 161.568 um (channels of 6.048 um) and the south strip 95.04 um, and the die height is rounded up to whole rows. The die is therefore 2 x 5.184 + 3 x 161.568 + 155.52 = 650.592 um wide and 95.04 + 91.26 + 2.7 = 189.0 um high, a ratio of 3.44, with an area of 122,962 um2. The flow derives the outline from the first synthesis in the same way. It searches for the partition height at which the cells fill half the placeable area, takes the die height as that plus the two strips, the die width as 3.5 times the die height, and the partition width as the die width less the end strips and channels, divided by four.
 
-In the top strip, the command decoder sits at the west pins, the AXI port, walker and entry-buffer SRAMs at the centre of the south edge with their pins facing the walker, and the four fill registers under the four partitions' fill pins, each with its partition's configuration copy and reset bridge copy. The walker is left to the placer. Its list registers, which the command decoder loads, stand about halfway to the decoder, which puts the walker's centre near the mask SRAM's pin edge. A fence that keeps the walker between the two SRAMs cost 29 to 95 ps of setup slack at the clock tree stage on an earlier RTL, whose fill buffers took ``fill_ready`` into their input side (run 038), so it is not used.
+In the top strip, the command decoder sits at the west pins, the AXI port, walker and entry-buffer SRAMs at the centre of the south edge with their pins facing the walker, and the four fill registers under the four partitions' fill pins, each with its partition's configuration copy and reset bridge copy. The walker stands in a fence between the mask SRAM and the low descriptor SRAM, above the AXI read registers. Each fill buffer's beat entries and header register stand in a fence of their own below the partitions: those of the two west partitions west of the mask SRAM and those of the two east partitions east of the low descriptor SRAM, the inner box beside its SRAM and the outer one midway between the inner box and its partition's fill pins. The beat bus then crosses each SRAM's column once, over the SRAM's span, where only the upper layers pass, and the fill words run from each fence to its fill register; each buffer's word select is left to the placer (run 045).
 
 In the partition, the three 64x256 SRAMs stand in a row along the south edge, where the fill link enters, with their pins (all on one edge, on M4) facing the logic beside them. The fill and reference logic sits near the SRAM pins, the compactor and remap tables above the index buffers, and the raster and vertex-launch output registers along the north edge. The pass-through bus runs on M6 across the partition, from the SRAM row up, with ``fab_in`` and ``fab_out`` pins at the same heights on the west and east edges. The pins take every other M6 track between the partition's own M6 supply straps (pairs every 4.32 um), so that the top can draw M6 straps at the same heights across the channels and end strips, between the bus wires.
 

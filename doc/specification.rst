@@ -172,7 +172,7 @@ Meshlets that are not skipped go to the partitions in strict rotation. The n-th 
 
 The distributor reserves a context before any of the meshlet's reads go out. It counts each partition's free contexts, adding one on a release pulse and taking one on a reservation. When both meet in one cycle the count is unchanged, and a reservation uses the count from before the cycle.
 
-To keep the partitions fed while the walker reads the list, list reads are bursts of at most 8 beats and are interleaved with index and vertex-list reads. Index and vertex-list reads are 2-beat bursts, rotated among the partitions that are filling, so the read channel can run at one beat a cycle while each partition takes half a beat a cycle. The walker spaces each partition's bursts at that rate as it issues them, but data can come back closer together, behind a list burst or after reads that took longer, and a beat that waits for its fill buffer holds up every beat behind it. Each fill buffer therefore holds three beats, so that two of its partition's 2-beat bursts that come back to back enter it without a wait. The ``page_end`` run, whose list starts two entries before a page end, reads 16.00 cycles a meshlet this way, and 17.14 with buffers of two beats. At 128 cycles of latency and one beat a cycle, 64 bursts of 2 beats are in flight, which sets the read master's limit of 64 outstanding bursts.
+To keep the partitions fed while the walker reads the list, list reads are bursts of at most 8 beats and are interleaved with index and vertex-list reads. Index and vertex-list reads are 2-beat bursts, rotated among the partitions that are filling, so the read channel can run at one beat a cycle while each partition takes half a beat a cycle. The walker spaces each partition's bursts at that rate as it issues them, but data can come back closer together, behind a list burst or after reads that took longer, and a beat that waits for its fill buffer holds up every beat behind it. Each fill buffer therefore holds three beats, so that two of its partition's 2-beat bursts that come back to back enter it without a wait. The ``page_end`` run, whose list starts two entries before a page end, reads 16.00 cycles a meshlet. At 128 cycles of latency and one beat a cycle, 64 bursts of 2 beats are in flight, which sets the read master's limit of 64 outstanding bursts.
 
 Throughput
 ----------

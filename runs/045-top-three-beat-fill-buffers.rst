@@ -127,3 +127,8 @@ Global route
 No overflow after 20 extra iterations (run 044: 25), 14.0% of the routing resources used, M6 the fullest at 22.5%; 1,833 s for the stage on 10 threads. The worst setup path is partition 1's ``read_index`` through the word select into ``fill_data`` (+10.3 ps). One hold endpoint reads -0.3 ps at the fast corner, which the routed rounds repair on extracted parasitics. The detailed route, the rounds, the fix and port skew stages and the final stage were started from this database with ``make final-top NUM_CORES=14``.
 
 ``doc/images/top_placed.png`` is this run's global route database with run 041's partition in its four places (``scripts/placement_picture.py``, 1,200 pixels wide): the four entry fences stand below the partitions, two on each side of the SRAMs, and the walker, read master and return path between the SRAMs.
+
+Detailed route
+--------------
+
+``make final-top NUM_CORES=14`` started the detailed route at 01:55 UTC. After its first five iterations it had 43,606, 15,254, 11,816, 3,329 and 1,641 violations (run 042's detailed route had 16,099 after its first iteration and 26 after its fifth), and it was still running at this record's last commit. The routed rounds, the fix stage, the port skew stage, the final stage and every check on the final database have not run on this run yet.

@@ -409,12 +409,12 @@ Timing is setup timing at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip va
      - 7,391.8
    * - `045 <045-top-three-beat-fill-buffers.rst>`_
      - top
-     - global route, then detailed route started; fill buffers of three beats, entry and walker fences
+     - detailed route (1,641 violations after five iterations, still running); fill buffers of three beats, entry and walker fences
      - +10.3 / +78.4 (global route)
      - 0.0
      - -0.3 ps
      - 0
-     - not yet routed
+     - 1,641 (detailed route, fifth iteration)
      - 8,251.7
 
 Overflow is global placement's final overflow for runs that ended at placement, and global routing's for runs that reached global routing. Run 006 was also routed globally as a trial, with no overflow. DRC is the detailed router's count of violations.
